@@ -283,7 +283,7 @@ Configuration registers (read-write) hold what software writes. The core works f
      - 0x4845_0000 + LANES
      - read-only identification
 
-Signed fields are two's complement in the bits given, and read back exactly as written.
+``QREF_W`` to ``QREF_Z``, ``KA``, ``KB``, ``CXS`` and ``CYS`` are signed two's complement in the bits given. ``FS``, ``INV_F`` and ``GYRO_GAIN`` are unsigned, and ``FS`` and ``INV_F`` must be below 2^23. Every field reads back exactly as written.
 
 .. list-table:: ``STATUS``
    :header-rows: 1

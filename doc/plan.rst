@@ -71,7 +71,7 @@ For each accepted sample, with dt = (ts - ts_previous) mod 2^16 (0 for the first
 
 #. k = sat((GYRO_GAIN x dt) >> 8, 0, 2^23 - 1), with GYRO_GAIN unsigned 23-bit.
 #. h_i = (g_i x k) >>> 22 for i in x, y, z. This is the half-angle increment in Q1.22.
-#. The increment d = q ⊗ (0, h), each of its twelve products (q_a x h_b) >>> 22 formed separately:
+#. The increment d = q ⊗ (0, h), each of its twelve products (q_a x h_b) >>> 22 formed separately and negated after the shift where a minus sign stands before it:
 
    - d_w = -(x h_x) - (y h_y) - (z h_z)
    - d_x = (w h_x) + (y h_z) - (z h_y)
@@ -99,11 +99,11 @@ Pose interpolation
 
 For a released row the history is searched for the newest entry a whose 16.16 difference d_a = (t(y) - ts_a x 2^16) mod 2^32, read as signed, is zero or positive, and b is the entry after it. Then:
 
-- span = (ts_b - ts_a) mod 2^16, and alpha = floor(d_a / span), an unsigned 16-bit fraction (0 when span is 0).
+- span = (ts_b - ts_a) mod 2^16, and alpha = min(floor(d_a / span), 2^16 - 1), an unsigned 16-bit fraction (0 when span is 0).
 - e_c = sat(q_b,c - q_a,c, s24) and r_c = q_a,c + ((e_c x alpha) >>> 16) for each component c.
 - The row pose is r renormalized as in step 5 of the integration.
 
-When no entry is old enough (every entry is later than t(y)), the row uses the oldest entry as it stands and sets ``HISTORY_MISS``. When a is the newest entry, the row uses it as it stands.
+When no entry is old enough (every entry is later than t(y)), the row uses the oldest entry as it stands and sets ``HISTORY_MISS``. When a is the newest entry, the row uses it as it stands. Before the first sample after a core reset the history is empty, no row is released by the sample rule, the local time counts from 0, and a row released by the timeout rule uses the running quaternion (identity).
 
 Homography
 ~~~~~~~~~~
@@ -136,7 +136,7 @@ The output ray of pixel (x, y) is (KA + x / f, KB + y / f, 1), where ``KA`` and 
 #. c_i = sat(R_i2 + ((R_i0 x KA) >>> 22) + ((R_i1 x b) >>> 22), s24) and g_i = (R_i0 x INV_F) >>> 22, for i = 0, 1, 2.
 #. A_u = ((FS x c_0) >>> 22) + ((CXS x c_2) >>> 22), B_u = ((FS x g_0) >>> 22) + ((CXS x g_2) >>> 22), and likewise A_v and B_v with c_1, g_1 and CYS. A_w = c_2 and B_w = g_2. ``FS``, ``CXS`` and ``CYS`` are the source focal length and principal point in 1/32 pixel.
 
-The numerators of pixel x are then U(x) = U0 + x B_u, V(x) = V0 + x B_v and W(x) = W0 + x B_w, in units of 2^-15 pixel for U and V and 2^-32 for W. For a luma row U0 = A_u x 2^10, V0 = A_v x 2^10 and W0 = A_w x 2^10.
+``FS`` and ``INV_F`` are unsigned and below 2^23, and the other intrinsics are signed. Every term and numerator is a signed 40-bit value, and a configuration whose terms leave that range is outside the specified use. The numerators of pixel x are then U(x) = U0 + x B_u, V(x) = V0 + x B_v and W(x) = W0 + x B_w, in units of 2^-15 pixel for U and V and 2^-32 for W. For a luma row U0 = A_u x 2^10, V0 = A_v x 2^10 and W0 = A_w x 2^10.
 
 Chroma row j uses the terms of luma row 2j, computed from the stored pose of that row, with U0 = A_u x 2^9, V0 = A_v x 2^9, W0 = A_w x 2^10, step B_u, B_v and 2 B_w. This maps chroma pair column x to half the luma source position of luma pixel 2x, exactly.
 
@@ -151,6 +151,8 @@ Span point k of a row is taken at pixel x = 16k, for k = 0 to N/16, where N is t
 Pixel x = 16k + i (i from 0 to 15) then has the signed coordinate u = s_u,k + (((s_u,k+1 - s_u,k) x i) >>> 4), and v alike. Just before the footprint is formed, each is saturated to unsigned 13.5, sat(u, 0, 2^18 - 1). Positions left of or above the plane therefore replicate its first column or row.
 
 The footprint of (u, v) is columns x0 = u >> 5 and x0 + 1, rows y0 = v >> 5 and y0 + 1, with weights fx = u mod 32 and fy = v mod 32. Each tap index is then clamped to the plane: columns to 0 .. ``SRC_WIDTH`` - 1 for luma and 0 .. ``SRC_WIDTH``/2 - 1 pairs for chroma, rows to 0 .. ``SRC_HEIGHT`` - 1 or 0 .. ``SRC_HEIGHT``/2 - 1. The cache never requests a column group or row outside the plane. A chroma tap at pair column c reads samples 2c (Cb) and 2c + 1 (Cr).
+
+Note that A_u and A_v are formed in 1/32 pixel from two truncated products, although U0 has room for 2^-15. This biases the row start by up to -2/32 pixel, and the model's self-check against floating-point geometry saw at most -4.3/32 pixel over a row. We accept this because it stays below a fifth of a pixel.
 
 Bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
