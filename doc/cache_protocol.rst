@@ -38,8 +38,15 @@ Groups take slots round robin in the order a row needs them. The slot of a
 column group is ``(group + offset) mod 16``, where the offset of an output row
 is chosen so that the first group it needs takes the slot after the one the
 previous row's last group took. The prefetcher claims the slot for a group
-when a span first reaches it, with the window top at the span's upper
-footprint row rounded down to a multiple of 4.
+when a span first reaches it. Where the window stands follows the direction
+in which source rows move along the output row. When they move down, the top is
+the span's upper footprint row rounded down to a multiple of 4. When they move
+up, the window ends near the span's lower footprint row (top = lower row
+rounded down to a multiple of 4, minus 12). The placement only decides how
+long a window serves, never whether a rule below holds, and the models
+leave it free. On 4K rows at -2 degrees of roll the unit bench measured 1486
+output pixels per 1000 cycles with this rule against 397 with the upper row
+alone.
 
 A slot frees only when its group is passed. The prefetcher must not claim a
 slot while an older pixel in the span queue or the coordinate register still
@@ -94,7 +101,12 @@ Gathers
 A gather looks up the slot of each lane's column group. It hits when the tag
 matches plane and group, the window holds both footprint rows, and both rows
 are VALID. A footprint that straddles two column groups needs both slots to
-hit. A hit goes through six stages:
+hit. A hit goes through six stages from the issue register, which holds the
+registered source coordinate, to the tap register. An input buffer, a decode
+register and the lookup register stand before issue, so a pixel group takes
+eight to nine cycles from the cache's input to its taps.
+
+
 
 =====  ===========================================
 Stage  Work
@@ -119,8 +131,10 @@ Replay and window move
 A lane that misses holds nothing. It stays in the coordinate register and
 looks up again in the next cycle. When the tag does not cover the lane (other
 group, other plane, or a footprint outside the window), the slot is re-tagged
-for it as soon as the re-tag rule allows, with the new top at the upper
-footprint row rounded down to a multiple of 4. A move within one group is a
+for it as soon as the re-tag rule allows, with the new top placed by the
+direction rule of Slot allocation. While the lowest waiting lane holds a
+moved window, the window's other INVALID rows in the direction of the move are
+requested one per cycle, as ordinary requests from INVALID. A move within one group is a
 re-tag like any other and sets every row INVALID, since the bank addresses of
 the rows change with the top.
 

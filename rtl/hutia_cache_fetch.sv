@@ -1,0 +1,213 @@
+// AXI4 read master and fill buffer of the source cache.
+module hutia_cache_fetch (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic         stop,
+
+  input  logic [39:6]  luma_base,
+  input  logic [39:6]  chroma_base,
+  input  logic [19:6]  pitch,
+
+  input  logic         request_valid,
+  output logic         request_ready,
+  input  logic         request_chroma,
+  input  logic [7:0]   request_group,
+  input  logic [11:0]  request_row,
+  input  logic [3:0]   request_slot,
+  input  logic [3:0]   request_index,
+
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [3:0]   m_axi_arcache,
+  output logic [2:0]   m_axi_arprot,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  input  logic [127:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+
+  output logic         fill_valid,
+  output logic [119:0] fill_data,
+  output logic [3:0]   fill_slot,
+  output logic [3:0]   fill_index,
+  output logic [1:0]   fill_block,
+  output logic         fill_urgent,
+  input  logic         fill_pop,
+
+  output logic         read_error,
+  output logic         fetch_quiet,
+  output logic         fetch_idle
+);
+
+  localparam int MAX_OUTSTANDING = 48;
+  localparam int FILL_DEPTH = 8;
+  localparam int URGENT_LEVEL = 5;       // less than a burst of room, where rready drops
+
+  assign m_axi_arlen = 8'd3;
+  assign m_axi_arcache = 4'b0011;
+  assign m_axi_arprot = 3'b000;
+
+  // REQUEST QUEUE
+  logic        queue_pop;
+  logic [2:0]  queue_count;
+  logic        queue_chroma;
+  logic [7:0]  queue_group;
+  logic [11:0] queue_row;
+  logic [3:0]  queue_slot;
+  logic [3:0]  queue_index;
+
+  hutia_cache_fifo #(
+    .WIDTH(29),
+    .DEPTH(4)
+  ) request_queue (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .scan_en  (scan_en),
+    .push     (request_valid && request_ready),
+    .push_data({request_chroma, request_group, request_row, request_slot, request_index}),
+    .pop      (queue_pop),
+    .head     ({queue_chroma, queue_group, queue_row, queue_slot, queue_index}),
+    .count    (queue_count)
+  );
+
+  assign request_ready = queue_count != 3'd4;
+
+  // ADDRESS PRODUCTS
+  // The row times pitch product is split in two 6-bit halves so that each
+  // stage holds one short multiply or one carry-save sum and a single adder.
+  logic        product_valid;
+  logic        address_load;
+  logic        product_clk;
+  logic [19:0] product_high;
+  logic [19:0] product_low;
+  logic [39:6] base_group;
+  logic [3:0]  product_slot;
+  logic [3:0]  product_index;
+
+  assign queue_pop = queue_count != '0 && (!product_valid || address_load);
+
+  hutia_clock_gate product_gate (
+    .clk        (clk),
+    .enable     (queue_pop || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_high <= 20'(queue_row[11:6]) * 20'(pitch);
+    product_low <= 20'(queue_row[5:0]) * 20'(pitch);
+    base_group <= (queue_chroma ? chroma_base : luma_base) + 34'(queue_group);
+    product_slot <= queue_slot;
+    product_index <= queue_index;
+  end
+
+  // ADDRESS CHANNEL
+  logic       address_clk;
+  logic [5:0] outstanding;               // bursts from AR load to last beat
+  logic       burst_done;
+
+  assign address_load = product_valid && (!m_axi_arvalid || m_axi_arready) && !stop && outstanding != 6'(MAX_OUTSTANDING);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      m_axi_arvalid <= 1'b0;
+    end else begin
+      if (queue_pop)
+        product_valid <= 1'b1;
+      else if (address_load)
+        product_valid <= 1'b0;
+
+      if (address_load)
+        m_axi_arvalid <= 1'b1;
+      else if (m_axi_arready)
+        m_axi_arvalid <= 1'b0;
+
+    end
+  end
+
+  hutia_clock_gate address_gate (
+    .clk        (clk),
+    .enable     (address_load || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk)
+    m_axi_araddr <= {base_group + 34'({product_high, 6'b0}) + 34'(product_low), 6'b0};
+
+  // BURST OWNERS
+  // Single ID, so the bursts return in the order of their addresses.
+  logic [3:0] owner_slot;
+  logic [3:0] owner_index;
+
+  hutia_cache_fifo #(
+    .WIDTH(8),
+    .DEPTH(MAX_OUTSTANDING)
+  ) owner_queue (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .scan_en  (scan_en),
+    .push     (address_load),
+    .push_data({product_slot, product_index}),
+    .pop      (burst_done),
+    .head     ({owner_slot, owner_index}),
+    .count    (outstanding)
+  );
+
+  // READ DATA
+  logic       beat;
+  logic [1:0] beat_count;
+  logic [3:0] fill_count;
+  logic [3:0] fill_count_next;
+
+  assign beat = m_axi_rvalid && m_axi_rready;
+  assign burst_done = beat && m_axi_rlast;
+  assign fill_count_next = fill_count + 4'(beat) - 4'(fill_pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_count <= '0;
+      m_axi_rready <= 1'b0;
+      read_error <= 1'b0;
+    end else begin
+      if (burst_done)
+        beat_count <= '0;
+      else if (beat)
+        beat_count <= beat_count + 1'b1;
+      m_axi_rready <= fill_count_next <= 4'(FILL_DEPTH - 4);
+      read_error <= beat && m_axi_rresp != 2'b00;
+    end
+  end
+
+  // FILL BUFFER
+  // Bits 127:120 of a beat are zero by the frame format and are not kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] beat_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign beat_spare = m_axi_rdata[127:120];
+
+  hutia_cache_fifo #(
+    .WIDTH(130),
+    .DEPTH(FILL_DEPTH)
+  ) fill_buffer (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .scan_en  (scan_en),
+    .push     (beat),
+    .push_data({m_axi_rdata[119:0], owner_slot, owner_index, beat_count}),
+    .pop      (fill_pop),
+    .head     ({fill_data, fill_slot, fill_index, fill_block}),
+    .count    (fill_count)
+  );
+
+  assign fill_valid = fill_count != '0;
+  assign fill_urgent = fill_count >= 4'(URGENT_LEVEL);
+  assign fetch_quiet = !m_axi_arvalid && outstanding == '0 && !fill_valid;
+  assign fetch_idle = fetch_quiet && queue_count == '0 && !product_valid && m_axi_rready && !read_error;
+
+endmodule
