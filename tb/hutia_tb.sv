@@ -1,0 +1,1150 @@
+`timescale 1ns/1ps
+
+module hutia_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] TICK_CYCLES = 12'h050;
+  localparam logic [11:0] QREF_W = 12'h060;
+  localparam logic [11:0] POSE_W = 12'h090;
+  localparam logic [11:0] GYRO_TS = 12'h0A0;
+  localparam logic [11:0] ID = 12'h0A4;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] STOP = 32'h2;
+  localparam logic [31:0] LOAD = 32'h4;
+
+  // CASE FILE LAYOUT
+  localparam logic [31:0] CASE_MAGIC = 32'h4845_CA5E;
+  localparam int APB_SIZE = 1024;
+  localparam int GYRO_SIZE = 256;
+  localparam int BEAT_SIZE = 16384;
+  localparam int ROW_SIZE = 1024;
+  localparam int FRAME_SIZE = 16 * 17;
+
+  localparam int F_APB_START = 0;
+  localparam int F_APB_COUNT = 1;
+  localparam int F_PRE_START = 2;
+  localparam int F_PRE_COUNT = 3;
+  localparam int F_IN_START = 4;
+  localparam int F_IN_COUNT = 5;
+  localparam int F_BEAT_START = 6;
+  localparam int F_BEAT_COUNT = 7;
+  localparam int F_ROW_BEATS = 8;
+  localparam int F_ROW_START = 9;
+  localparam int F_FLAGS = 10;
+  localparam int F_POSE = 11;
+  localparam int F_NEWEST_TS = 15;
+
+  localparam int RUN_LIMIT = 50000;       // cycles per run
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  real clk_period;
+  int cycle;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd phase so that its edges never line up with clk.
+  initial begin
+    pclk = 1'b0;
+    #1.37;
+    forever #2.5 pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [63:0]  gyro_data;
+  logic         gyro_valid;
+  logic         gyro_ready;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tlast;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+
+  hutia_eis dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .gyro_data     (gyro_data),
+    .gyro_valid    (gyro_valid),
+    .gyro_ready    (gyro_ready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // FAILURE AND FIGURES
+  string test;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
+    $error("%s", message);
+  endfunction
+
+  function automatic void figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic longint now_ns();
+    return longint'($realtime + 0.5);
+  endfunction
+
+  function automatic longint cycle_ns(input int count);
+    return longint'((real'(count) + 0.5) * clk_period + 0.5);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  always @(posedge clk)
+    if (cycle > RUN_LIMIT)
+      fail($sformatf("watchdog: run passed %0d cycles", RUN_LIMIT));
+
+  // CASE DATA
+  logic [43:0]  apb_list [APB_SIZE];     // address, data
+  logic [95:0]  gyro_list [GYRO_SIZE];   // delay, sample
+  logic [131:0] beat_list [BEAT_SIZE];   // tuser, tlast, tdata
+  logic [79:0]  row_list [ROW_SIZE];     // reference sample, earliest, latest
+  logic [31:0]  frame_list [FRAME_SIZE];
+  int frame_total;
+  int beat_total;
+  int gyro_total;
+  int apb_total;
+  int row_total;
+
+  function automatic int frame_word(input int frame, input int word);
+    return int'(frame_list[16 + 16 * frame + word]);
+  endfunction
+
+  // Every list ends with an all-ones sentinel line, so a short or missing file is caught here.
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", test, "/"};
+    $readmemh({folder, "frames.hex"}, frame_list);
+    if (frame_list[0] !== CASE_MAGIC)
+      fail({"case files missing or unreadable in ", folder});
+    frame_total = int'(frame_list[1]);
+    beat_total = int'(frame_list[2]);
+    gyro_total = int'(frame_list[3]);
+    apb_total = int'(frame_list[4]);
+    row_total = int'(frame_list[5]);
+    if (frame_total > 16 || beat_total >= BEAT_SIZE || gyro_total >= GYRO_SIZE || apb_total >= APB_SIZE || row_total >= ROW_SIZE)
+      fail("case larger than the bench arrays");
+    $readmemh({folder, "apb.hex"}, apb_list);
+    $readmemh({folder, "gyro.hex"}, gyro_list);
+    $readmemh({folder, "beats.hex"}, beat_list);
+    $readmemh({folder, "rows.hex"}, row_list);
+    if (frame_list[16 + 16 * frame_total] !== '1 || apb_list[apb_total] !== '1 || gyro_list[gyro_total] !== '1 || beat_list[beat_total] !== '1 || row_list[row_total] !== '1)
+      fail({"case file shorter than its count in ", folder});
+  endtask
+
+  // APB MASTER
+  logic [31:0] shadow [64];              // last value written to each register
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+    int waits;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? data : 32'h0;
+    apb_pstrb <= write ? strobe : 4'h0;
+
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+      if (waits > 200)
+        fail($sformatf("APB transfer to 0x%03h never completed", address));
+    end while (!apb_pready);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+
+    // Between transfers the shared bus carries writes for other slaves, which this one must ignore.
+    apb_psel <= 1'b0;
+    apb_penable <= 1'($urandom_range(1));
+    apb_pwrite <= 1'b1;
+    apb_paddr <= 12'(4 * $urandom_range(41));
+    apb_pwdata <= $urandom;
+    apb_pstrb <= 4'hF;
+
+    if (write && !error)
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          shadow[address[7:2]][8*b +: 8] = data[8*b +: 8];
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, data, 4'hF, unused, error);
+    if (error)
+      fail($sformatf("APB write 0x%08h to 0x%03h got PSLVERR", data, address));
+  endtask
+
+  task automatic apb_write_error(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, data, 4'hF, unused, error);
+    if (!error)
+      fail($sformatf("APB write 0x%08h to 0x%03h was accepted, PSLVERR expected", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (error)
+      fail($sformatf("APB read of 0x%03h got PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic apb_read_error(input logic [11:0] address);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (!error || data !== 32'h0)
+      fail($sformatf("read of unmapped 0x%03h gave 0x%08h, PSLVERR %0d", address, data, error));
+  endtask
+
+  // Status bits lag the core by the crossing, so each wait polls with a limit.
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+      if (polls > limit)
+        fail($sformatf("STATUS 0x%08h never showed %s", status, what));
+    end while ((status & mask) !== value);
+  endtask
+
+  task automatic wait_not_pending();
+    wait_status(32'h1, 32'h0, 100, "PENDING = 0");
+  endtask
+
+  // GYRO DRIVER
+  int gyro_head;
+  int gyro_tail;
+  int gyro_count_down;
+  int gyro_accept_cycle [GYRO_SIZE];
+
+  always @(posedge clk) begin
+    if (gyro_valid && gyro_ready) begin
+      gyro_accept_cycle[gyro_head] <= cycle;
+      gyro_head <= gyro_head + 1;
+      gyro_valid <= 1'b0;
+      gyro_count_down <= int'(gyro_list[gyro_head + 1][95:64]);
+    end else if (gyro_head == gyro_tail) begin
+      gyro_count_down <= int'(gyro_list[gyro_head][95:64]);
+    end else if (!gyro_valid) begin
+      if (gyro_count_down == 0) begin
+        gyro_valid <= 1'b1;
+        gyro_data <= gyro_list[gyro_head][63:0];
+      end else begin
+        gyro_count_down <= gyro_count_down - 1;
+      end
+    end
+  end
+
+  task automatic send_gyro(input int first, input int count);
+    if (gyro_head != first || gyro_tail != first)
+      fail($sformatf("gyro queue at %0d, segment starts at %0d", gyro_head, first));
+    gyro_tail <= first + count;
+    @(posedge clk);
+  endtask
+
+  task automatic wait_gyro();
+    int start;
+    start = cycle;
+    while (gyro_head != gyro_tail) begin
+      @(posedge clk);
+      if (cycle - start > 20000)
+        fail($sformatf("gyro sample %0d never taken", gyro_head));
+    end
+  endtask
+
+  // AXI4 READ SLAVE
+  int slave_latency;
+  bit slave_gaps;
+  bit slave_arready_random;
+  int slave_error_every;
+  bit slave_follows_reset;
+  logic [39:0] luma_base;
+  logic [39:0] chroma_base;
+  int pitch;
+  int src_width;
+  int src_height;
+
+  logic [39:0] burst_address [64];
+  bit          burst_plane [64];
+  int          burst_row [64];
+  int          burst_word [64];
+  int          burst_due [64];
+  bit          burst_error [64];
+  int burst_head;
+  int burst_tail;
+  int burst_beat;
+  int burst_number;
+  int ar_count;
+  int error_count;
+  int first_ar_cycle;
+
+  function automatic logic [9:0] memory_sample(input int plane, input int x, input int y);
+    int value;
+    value = x * 3 + y * 7 + ((x * y) >> 4) + plane * 517 + ((x ^ (y * 5)) & 31);
+    return value[9:0];
+  endfunction
+
+  function automatic logic [127:0] dram_beat(input int entry, input int beat);
+    logic [127:0] data;
+    int word;
+    data = '0;
+    word = burst_word[entry] + beat;
+    for (int k = 0; k < 12; k++)
+      data[10*k +: 10] = memory_sample(int'(burst_plane[entry]), 12 * word + k, burst_row[entry]);
+    return data;
+  endfunction
+
+  // Plane bounds follow the registers written before the last START or LOAD.
+  task automatic slave_take_config();
+    luma_base = {shadow[6'h09][7:0], shadow[6'h08][31:6], 6'b0};
+    chroma_base = {shadow[6'h0B][7:0], shadow[6'h0A][31:6], 6'b0};
+    pitch = int'({shadow[6'h0C][19:6], 6'b0});
+    src_width = int'(shadow[6'h04][12:0]);
+    src_height = int'(shadow[6'h05][11:0]);
+  endtask
+
+  task automatic slave_accept(input logic [39:0] address, input logic [7:0] length);
+    int entry;
+    longint offset;
+    int rows;
+    int row;
+    int column;
+    bit found;
+    entry = burst_tail % 64;
+    found = 1'b0;
+    if (length != 8'd3)
+      fail($sformatf("burst at 0x%010h has ARLEN %0d", address, length));
+    if (address[11:0] > 12'd4032)
+      fail($sformatf("burst at 0x%010h crosses a 4 KB boundary", address));
+    if (address[5:0] != 6'd0)
+      fail($sformatf("burst at 0x%010h is not 64-byte aligned", address));
+    for (int plane = 0; plane < 2; plane++) begin
+      offset = longint'(address) - longint'(plane == 0 ? luma_base : chroma_base);
+      rows = plane == 0 ? src_height : src_height / 2;
+      if (offset >= 0 && pitch > 0 && offset < longint'(pitch) * longint'(rows)) begin
+        row = int'(offset / longint'(pitch));
+        column = int'(offset % longint'(pitch));
+        if (column % 64 == 0 && column / 64 < src_width / 48) begin
+          found = 1'b1;
+          burst_plane[entry] = plane[0];
+          burst_row[entry] = row;
+          burst_word[entry] = column / 16;
+        end
+      end
+    end
+    if (!found)
+      fail($sformatf("burst at 0x%010h is outside both planes", address));
+    burst_address[entry] = address;
+    burst_due[entry] = cycle + slave_latency;
+    burst_error[entry] = slave_error_every > 0 && burst_number % slave_error_every == slave_error_every - 1;
+    burst_number++;
+    burst_tail++;
+    ar_count++;
+    if (first_ar_cycle < 0)
+      first_ar_cycle = cycle;
+    if (burst_tail - burst_head > 48)
+      fail("more than 48 bursts outstanding");
+  endtask
+
+  always @(posedge clk) begin
+    int entry;
+    bit next_valid;
+    if (!rst_n && slave_follows_reset) begin
+      burst_head = burst_tail;
+      burst_beat = 0;
+      m_axi_rvalid <= 1'b0;
+      m_axi_rlast <= 1'b0;
+      m_axi_arready <= 1'b0;
+    end else begin
+      if (m_axi_arvalid && m_axi_arready)
+        slave_accept(m_axi_araddr, m_axi_arlen);
+      m_axi_arready <= !slave_arready_random || $urandom_range(3) != 0;
+
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (m_axi_rresp != 2'b00)
+          error_count++;
+        if (burst_beat == 3) begin
+          burst_beat = 0;
+          burst_head++;
+        end else begin
+          burst_beat++;
+        end
+      end
+
+      if (!m_axi_rvalid || m_axi_rready) begin
+        entry = burst_head % 64;
+        next_valid = burst_head != burst_tail && cycle >= burst_due[entry] && !(slave_gaps && $urandom_range(3) == 0);
+        m_axi_rvalid <= next_valid;
+        if (next_valid) begin
+          m_axi_rdata <= dram_beat(entry, burst_beat);
+          m_axi_rlast <= burst_beat == 3;
+          m_axi_rresp <= burst_error[entry] ? 2'b10 : 2'b00;
+        end else begin
+          m_axi_rdata <= '0;
+          m_axi_rlast <= 1'b0;
+          m_axi_rresp <= 2'b00;
+        end
+      end
+    end
+  end
+
+  // AXI4-STREAM SINK
+  int sink_mode;                         // 0 ready, 1 random, 2 long stalls
+  int sink_phase;
+  bit sink_stalling;
+
+  always @(posedge clk) begin
+    case (sink_mode)
+      0: m_axis_tready <= 1'b1;
+      1: m_axis_tready <= $urandom_range(1) == 1;
+      default: begin
+        if (sink_phase > 0) begin
+          sink_phase <= sink_phase - 1;
+          m_axis_tready <= !sink_stalling && $urandom_range(3) != 0;
+        end else begin
+          sink_stalling <= !sink_stalling;
+          sink_phase <= sink_stalling ? int'($urandom_range(300, 20)) : int'($urandom_range(1500, 100));
+          m_axis_tready <= 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // STREAM CHECKER
+  int expect_index;
+  int expect_end;
+  int expect_frame;
+  int beat_count;
+  int last_beat_cycle;
+  int pixel_count;
+  bit held_valid;
+  logic [130:0] held_beat;
+
+  function automatic int frame_of(input int index);
+    for (int f = 0; f < frame_total; f++)
+      if (index >= frame_word(f, F_BEAT_START) && index < frame_word(f, F_BEAT_START) + frame_word(f, F_BEAT_COUNT))
+        return f;
+    return -1;
+  endfunction
+
+  // Rows with a reference sample must not start before that sample's acceptance plus the offset.
+  function automatic void check_row_start(input int frame, input int index);
+    int beat_in_frame;
+    int row;
+    logic [79:0] bound;
+    int reference;
+    int earliest;
+    int latest;
+    beat_in_frame = index - frame_word(frame, F_BEAT_START);
+    if (beat_in_frame % frame_word(frame, F_ROW_BEATS) != 0)
+      return;
+    row = beat_in_frame / frame_word(frame, F_ROW_BEATS);
+    bound = row_list[frame_word(frame, F_ROW_START) + row];
+    if (bound[79:64] == 16'hFFFF)
+      return;
+    if (int'(bound[79:64]) >= gyro_head)
+      fail($sformatf("frame %0d row %0d started before gyro sample %0d was taken", frame, row, bound[79:64]));
+    reference = gyro_accept_cycle[bound[71:64]];
+    earliest = reference + int'(bound[63:32]);
+    latest = reference + int'(bound[31:0]);
+    if (cycle < earliest)
+      fail($sformatf("frame %0d row %0d started at cycle %0d, released no earlier than %0d", frame, row, cycle, earliest));
+    if (bound[31:0] != 0 && cycle > latest)
+      fail($sformatf("frame %0d row %0d started at cycle %0d, expected by %0d", frame, row, cycle, latest));
+  endfunction
+
+  always @(posedge clk) begin
+    logic [130:0] beat;
+    logic [130:0] expected;
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      if (held_valid && (!m_axis_tvalid || beat !== held_beat))
+        fail($sformatf("stream beat changed while TVALID was 1 and TREADY 0: 0x%h to 0x%h", held_beat, beat));
+      held_valid <= m_axis_tvalid && !m_axis_tready;
+      held_beat <= beat;
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (expect_index >= expect_end)
+          fail($sformatf("unexpected beat 0x%h", beat));
+        expect_frame = frame_of(expect_index);
+        expected = beat_list[expect_index][130:0];
+        if (beat !== expected)
+          fail($sformatf("beat %0d of frame %0d: got tuser %b tlast %b tdata 0x%032h, expected tuser %b tlast %b tdata 0x%032h",
+                         expect_index - frame_word(expect_frame, F_BEAT_START), expect_frame,
+                         beat[130:129], beat[128], beat[127:0], expected[130:129], expected[128], expected[127:0]));
+        check_row_start(expect_frame, expect_index);
+        pixel_count += beat[130] ? 6 : 12;
+        expect_index++;
+        beat_count++;
+        last_beat_cycle <= cycle;
+      end
+    end
+  end
+
+  // Checking restarts at the first beat of the first frame, so a frame cut by a reset is checked up to the cut.
+  task automatic expect_frames(input int first, input int last);
+    expect_index = frame_word(first, F_BEAT_START);
+    expect_end = frame_word(last, F_BEAT_START) + frame_word(last, F_BEAT_COUNT);
+    expect_frame = first;
+    beat_count = 0;
+    pixel_count = 0;
+    ar_count = 0;
+    first_ar_cycle = -1;
+  endtask
+
+  task automatic wait_beats(input int count, input int limit);
+    int start;
+    start = cycle;
+    while (beat_count < count) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("only %0d of %0d beats arrived within %0d cycles", beat_count, count, limit));
+    end
+  endtask
+
+  task automatic wait_all(input int limit);
+    int start;
+    start = cycle;
+    while (expect_index < expect_end) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("frame %0d stopped at beat %0d of the case, last beat at cycle %0d, %0d bursts read",
+                       expect_frame, expect_index, last_beat_cycle, burst_head));
+    end
+  endtask
+
+  // PROTOCOL CHECKS
+  bit   reset_seen;
+  bit   quiet_required;
+  int   release_edges;
+  bit   ar_held;
+  logic [47:0] ar_held_request;
+
+  // These outputs must be 0 from the first clk edge in reset until the second edge after release.
+  // The first two edges of the power-on reset are skipped because the reset synchronizer itself
+  // starts from an unknown state in gate-level runs.
+  always @(posedge clk) begin
+    if (quiet_required && cycle > 2 && (gyro_ready || m_axi_arvalid || m_axi_rready || m_axis_tvalid))
+      fail($sformatf("core reset: gyro_ready %b arvalid %b rready %b tvalid %b", gyro_ready, m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      quiet_required <= 1'b1;
+      release_edges <= 0;
+    end else if (quiet_required && release_edges < 1) begin
+      release_edges <= release_edges + 1;
+    end else begin
+      quiet_required <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !reset_seen) begin
+      ar_held <= 1'b0;
+    end else begin
+      if (m_axi_arvalid && (m_axi_arcache != 4'b0011 || m_axi_arprot != 3'b000))
+        fail($sformatf("ARCACHE %b ARPROT %b", m_axi_arcache, m_axi_arprot));
+      if (ar_held && (!m_axi_arvalid || {m_axi_araddr, m_axi_arlen} !== ar_held_request))
+        fail("read address changed while ARVALID was 1 and ARREADY 0");
+      ar_held <= m_axi_arvalid && !m_axi_arready;
+      ar_held_request <= {m_axi_araddr, m_axi_arlen};
+    end
+  end
+
+  int pclk_edges;
+
+  initial pclk_edges = 0;
+  always @(posedge pclk) begin
+    pclk_edges <= pclk_edges + 1;
+    if (!presetn && pclk_edges > 2 && apb_pready)
+      fail("APB PREADY was 1 during presetn");
+  end
+
+  // CORE AND APB RESETS
+  task automatic core_reset(input int length);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // COMMON STEPS
+  task automatic write_config(input int frame);
+    for (int i = 0; i < frame_word(frame, F_APB_COUNT); i++) begin
+      logic [43:0] entry;
+      entry = apb_list[frame_word(frame, F_APB_START) + i];
+      apb_write(entry[43:32], entry[31:0]);
+    end
+  endtask
+
+  task automatic load_config();
+    apb_write(CTRL, LOAD);
+    wait_not_pending();
+  endtask
+
+  task automatic send_pre(input int frame);
+    send_gyro(frame_word(frame, F_PRE_START), frame_word(frame, F_PRE_COUNT));
+    wait_gyro();
+  endtask
+
+  task automatic send_in(input int frame);
+    send_gyro(frame_word(frame, F_IN_START), frame_word(frame, F_IN_COUNT));
+  endtask
+
+  task automatic start_frame();
+    slave_take_config();
+    error_count = 0;
+    apb_write(CTRL, START);
+  endtask
+
+  // The frame count and flags of the last completed frame reach STATUS through the crossing.
+  task automatic check_frame(input int frame, input int frame_count);
+    logic [31:0] status;
+    logic [2:0] flags;
+    flags = 3'(frame_word(frame, F_FLAGS));
+    flags[2] = error_count > 0;
+    wait_status(32'hFFFF_0004, {frame_count[15:0], 16'h0000}, 100, $sformatf("FRAME_COUNT %0d, BUSY 0", frame_count));
+    apb_read(STATUS, status);
+    if (status[5:3] !== flags)
+      fail($sformatf("frame %0d: STATUS flags READ_ERROR, GYRO_TIMEOUT, HISTORY_MISS = %b, expected %b", frame, status[5:3], flags));
+  endtask
+
+  task automatic check_pose(input int frame);
+    for (int c = 0; c < 4; c++)
+      apb_expect(POSE_W + 12'(4 * c), 32'(frame_word(frame, F_POSE + c)));
+    apb_expect(GYRO_TS, frame_word(frame, F_NEWEST_TS));
+  endtask
+
+  task automatic wait_pose(input int frame);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(GYRO_TS, value);
+      polls++;
+      if (polls > 50)
+        fail("GYRO_TS never showed the newest sample");
+    end while (value !== frame_word(frame, F_NEWEST_TS));
+    repeat (40) @(posedge pclk);
+    check_pose(frame);
+  endtask
+
+  task automatic run_frame(input int frame, input int frame_count, input int limit);
+    write_config(frame);
+    load_config();
+    send_pre(frame);
+    start_frame();
+    expect_frames(frame, frame);
+    send_in(frame);
+    wait_all(limit);
+    $display("frame %0d complete at cycle %0d, %0d bursts read", frame, cycle, burst_head);
+    check_frame(frame, frame_count);
+  endtask
+
+  // RUNS
+  task automatic run_idle();
+    write_config(0);
+    load_config();
+    wait_cycles(2000);
+    figure("idle_start_ns", now_ns());
+    wait_cycles(5000);
+    send_pre(0);
+    figure("idle_sample_ns", cycle_ns(gyro_accept_cycle[frame_word(0, F_PRE_START)]));
+    wait_cycles(5000);
+    figure("idle_end_ns", now_ns());
+    if (frame_word(0, F_PRE_COUNT) != 1 || ar_count != 0 || beat_count != 0)
+      fail("idle run: expected exactly one sample and no traffic");
+    wait_pose(0);
+    wait_status(32'hFFFF_0007, 32'h0, 10, "an idle engine");
+    apb_expect(ID, 32'h4845_0002);
+  endtask
+
+  // Both rows are released by the local time, one line period apart.
+  task automatic run_1080p60();
+    int window_start;
+    logic [79:0] bound;
+    write_config(0);
+    load_config();
+    send_pre(0);
+    start_frame();
+    expect_frames(0, 0);
+    bound = row_list[frame_word(0, F_ROW_START)];
+    window_start = gyro_accept_cycle[bound[71:64]] + int'(bound[63:32]) - 64;
+    if (cycle >= window_start)
+      fail("1080p60: setup ran past the start of the power window");
+    while (cycle < window_start)
+      @(posedge clk);
+    figure("window_start_ns", now_ns());
+    wait_cycles(30864);
+    figure("window_end_ns", now_ns());
+    if (expect_index != expect_end)
+      fail("1080p60: the frame did not finish inside its 30,864-cycle window");
+    check_frame(0, 1);
+  endtask
+
+  task automatic run_4k120();
+    longint cycles;
+    longint rate;
+    run_frame(0, 1, 40000);
+    cycles = longint'(last_beat_cycle) - longint'(first_ar_cycle);
+    figure("work_start_ns", cycle_ns(first_ar_cycle));
+    figure("work_end_ns", cycle_ns(last_beat_cycle));
+    rate = (longint'(pixel_count) * 1000 + cycles / 2) / cycles;
+    figure("px_per_kcycle", rate);
+    if (rate < 1245)
+      fail($sformatf("%0d pixels per 1000 cycles, below the 4K120 rate of 1245", rate));
+  endtask
+
+  task automatic run_frames(input int limit);
+    for (int f = 0; f < frame_total; f++)
+      run_frame(f, f + 1, limit);
+  endtask
+
+  task automatic run_wrap();
+    run_frame(0, 1, 20000);
+    wait_pose(0);
+  endtask
+
+  task automatic run_core_reset();
+    // mid-frame reset with the slave and sink reset alongside
+    write_config(0);
+    load_config();
+    send_pre(0);
+    start_frame();
+    expect_frames(0, 0);
+    wait_beats(30, 10000);
+    slave_follows_reset = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    send_gyro(frame_word(1, F_PRE_START), 1);
+    wait_cycles(10);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    expect_frames(1, 1);
+    wait_gyro();
+
+    // frame after the reset
+    wait_status(32'hFFFF_0004, 32'h0, 100, "FRAME_COUNT 0 after the core reset");
+    load_config();
+    send_gyro(frame_word(1, F_PRE_START) + 1, frame_word(1, F_PRE_COUNT) - 1);
+    wait_gyro();
+    wait_pose(1);
+    start_frame();
+    wait_all(15000);
+    check_frame(1, 1);
+
+    // STOP, IDLE, then a reset with the slave left running
+    send_pre(2);
+    start_frame();
+    expect_frames(2, 2);
+    wait_beats(20, 10000);
+    apb_write(CTRL, STOP);
+    wait_status(32'h2, 32'h2, 200, "IDLE after STOP");
+    if (burst_head != burst_tail || m_axis_tvalid)
+      fail("IDLE read 1 with reads outstanding or a beat on the stream");
+    slave_follows_reset = 1'b0;
+    core_reset(10);
+    if (burst_head != burst_tail)
+      fail("read issued during or after the core reset while stopped");
+    wait_status(32'hFFFF_0006, 32'h2, 100, "FRAME_COUNT 0 and IDLE after the second core reset");
+    apb_write(CTRL, 32'h0);
+    expect_frames(3, 3);
+    load_config();
+    send_pre(3);
+    start_frame();
+    wait_all(15000);
+    check_frame(3, 1);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    logic error;
+    int waits;
+    write_config(0);
+    load_config();
+    send_pre(0);
+    start_frame();
+    expect_frames(0, 0);
+    wait_beats(20, 10000);
+    apb_write(CTRL, STOP);
+    wait_status(32'h2, 32'h2, 200, "IDLE after STOP");
+
+    // a write held in its access phase during the reset is never accepted
+    @(posedge pclk);
+    #0.4;
+    presetn = 1'b0;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= QREF_W;
+    apb_pwdata <= 32'h0012_3456;
+    apb_pstrb <= 4'hF;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    @(posedge pclk);
+
+    // first transfer in the cycle after the release
+    #0.5;
+    presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = TICK_CYCLES;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+      if (waits > 20)
+        fail("first APB transfer after presetn never completed");
+    end while (!apb_pready);
+    value = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (error || value !== 32'd1000)
+      fail($sformatf("first read after presetn: TICK_CYCLES 0x%08h, PSLVERR %b", value, error));
+    apb_expect(QREF_W, 32'h0040_0000);
+    apb_expect(12'h010, 32'h0);
+    apb_expect(12'h04C, 32'hFFFF_FFFF);
+    apb_expect(CTRL, 32'h0);
+
+    // STOP fell with the reset, so the frame resumes and completes
+    wait_all(20000);
+    check_frame(0, 1);
+  endtask
+
+  task automatic run_errors();
+    slave_latency = 400;
+    slave_gaps = 1'b1;
+    slave_error_every = 5;
+    run_frame(0, 1, 30000);
+    if (error_count == 0)
+      fail("no error response was returned");
+    slave_latency = 150;
+    slave_gaps = 1'b0;
+    slave_error_every = 0;
+    run_frame(1, 2, 30000);
+  endtask
+
+  task automatic run_timeout();
+    run_frame(0, 1, 30000);
+    wait_pose(0);
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    logic [11:0] address;
+    logic [11:0] read_write [25];
+    logic [31:0] read_write_mask [25];
+
+    // reset values
+    apb_expect(CTRL, 32'h0);
+    wait_status(32'hFFFF_0007, 32'h0, 20, "reset STATUS");
+    apb_expect(12'h04C, 32'hFFFF_FFFF);
+    apb_expect(TICK_CYCLES, 32'd1000);
+    apb_expect(QREF_W, 32'h0040_0000);
+    apb_expect(12'h064, 32'h0);
+    apb_expect(12'h010, 32'h0);
+    apb_expect(12'h078, 32'h0);
+    apb_expect(ID, 32'h4845_0002);
+
+    // unmapped and read-only addresses
+    apb_read_error(12'h008);
+    apb_read_error(12'h034);
+    apb_read_error(12'h0A8);
+    apb_read_error(12'hFFC);
+    apb_write_error(12'h00C, 32'hFFFF_FFFF);
+    apb_write_error(STATUS, 32'hFFFF_FFFF);
+    apb_write_error(POSE_W, 32'h0012_3456);
+    apb_write_error(GYRO_TS, 32'h1234);
+    apb_write_error(ID, 32'h0);
+    apb_expect(ID, 32'h4845_0002);
+
+    // read back every configuration register
+    read_write = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
+                   12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h060, 12'h064, 12'h068,
+                   12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C, 12'h080, 12'h084};
+    read_write_mask = '{32'h1FFF, 32'hFFF, 32'h1FFF, 32'hFFF, 32'hFFFF_FFC0, 32'hFF, 32'hFFFF_FFC0, 32'hFF,
+                        32'hF_FFC0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF,
+                        32'h7F_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF,
+                        32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF};
+    for (int i = 0; i < 25; i++) begin
+      address = read_write[i];
+      mask = read_write_mask[i];
+      apb_write(address, 32'hFFFF_FFFF);
+      apb_expect(address, mask);
+      pattern = 32'hA5C3_5A3C ^ {4{address[9:2]}};
+      apb_write(address, pattern);
+      apb_expect(address, pattern & mask);
+    end
+
+    // byte strobes
+    apb_write(12'h040, 32'h1122_3344);
+    begin
+      logic error;
+      apb_transfer(1'b1, 12'h040, 32'hAABB_CCDD, 4'b0101, value, error);
+      if (error)
+        fail("strobed write got PSLVERR");
+    end
+    apb_expect(12'h040, 32'h11BB_33DD);
+
+    // START and LOAD together act as START
+    write_config(0);
+    load_config();
+    send_pre(0);
+    slave_take_config();
+    expect_frames(0, 1);
+    apb_write(CTRL, START | LOAD);
+    wait_beats(10, 10000);
+
+    // STOP holds the frame, and it continues where it stopped
+    apb_write(CTRL, STOP);
+    wait_status(32'h7, 32'h6, 200, "IDLE and BUSY after STOP");
+    value = beat_count;
+
+    // new configuration while the frame is held, then a START that waits for the frame
+    write_config(1);
+    apb_write(CTRL, START | STOP);
+    apb_read(STATUS, status);
+    if (!status[0])
+      fail("START during a frame did not read PENDING");
+    apb_write_error(CTRL, START | STOP);
+    apb_write_error(CTRL, LOAD | STOP);
+    apb_expect(CTRL, STOP);
+    wait_cycles(300);
+    if (beat_count != int'(value))
+      fail("beats kept coming after IDLE");
+    apb_write(CTRL, 32'h0);
+    wait_status(32'h2, 32'h0, 100, "IDLE = 0 after STOP fell");
+    wait_all(20000);
+    check_frame(1, 2);
+
+    // START written while STOP is 1 waits for STOP to fall
+    apb_write(CTRL, STOP);
+    apb_write(CTRL, STOP | START);
+    expect_frames(2, 2);
+    wait_cycles(400);
+    apb_read(STATUS, value);
+    if (!value[0] || beat_count != 0 || ar_count != 0)
+      fail("START acted while STOP was 1");
+    apb_write(CTRL, 32'h0);
+    wait_not_pending();
+    wait_all(20000);
+    check_frame(2, 3);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    gyro_data = 64'h0;
+    gyro_valid = 1'b0;
+    apb_paddr = 12'h0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+    apb_pprot = 3'h0;
+    m_axi_arready = 1'b0;
+    m_axi_rdata = '0;
+    m_axi_rresp = 2'b00;
+    m_axi_rlast = 1'b0;
+    m_axi_rvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    gyro_head = 0;
+    gyro_tail = 0;
+    gyro_count_down = 0;
+    slave_latency = 150;
+    slave_gaps = 1'b0;
+    slave_arready_random = 1'b0;
+    slave_error_every = 0;
+    slave_follows_reset = 1'b1;
+    burst_head = 0;
+    burst_tail = 0;
+    burst_beat = 0;
+    burst_number = 0;
+    ar_count = 0;
+    error_count = 0;
+    first_ar_cycle = -1;
+    sink_mode = 0;
+    sink_phase = 0;
+    sink_stalling = 1'b0;
+    expect_index = 0;
+    expect_end = 0;
+    expect_frame = 0;
+    beat_count = 0;
+    pixel_count = 0;
+    last_beat_cycle = 0;
+    held_valid = 1'b0;
+    reset_seen = 1'b0;
+    quiet_required = 1'b0;
+    release_edges = 0;
+    ar_held = 1'b0;
+    for (int i = 0; i < 64; i++)
+      shadow[i] = 32'h0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "4k120";
+    load_case();
+
+    // power-on reset, released apart from any edge
+    #30.3;
+    presetn = 1'b1;
+    #7.1;
+    rst_n = 1'b1;
+    wait_cycles(10);
+
+    case (test)
+      "idle": run_idle();
+      "1080p60": run_1080p60();
+      "4k120": run_4k120();
+      "edges": begin
+        sink_mode = 1;
+        run_frames(20000);
+      end
+      "wrap": begin
+        slave_gaps = 1'b1;
+        slave_arready_random = 1'b1;
+        run_wrap();
+      end
+      "core_reset": run_core_reset();
+      "apb_reset": begin
+        sink_mode = 1;
+        run_apb_reset();
+      end
+      "backpressure": begin
+        sink_mode = 2;
+        run_frames(40000);
+      end
+      "rotation": begin
+        slave_latency = 60;
+        run_frames(30000);
+      end
+      "errors": run_errors();
+      "timeout": run_timeout();
+      "regs": run_regs();
+      default: fail({"unknown test ", test});
+    endcase
+
+    wait_cycles(200);
+    if (expect_index != expect_end)
+      fail($sformatf("%0d expected beats never arrived", expect_end - expect_index));
+    if (burst_head != burst_tail)
+      fail("reads still outstanding at the end of the run");
+    figure("cycles", longint'(cycle));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
