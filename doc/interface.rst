@@ -322,7 +322,7 @@ A write of 1 to START or LOAD loads the held copy of every configuration registe
 
 A frame produces ``OUT_HEIGHT`` x 3/2 rows in the order luma 2j, luma 2j + 1, chroma j. A row starts when the pose unit releases it (see the plan's section Row timing and release). The frame ends with the last beat of its last chroma row, and ``FRAME_COUNT`` then increments. Gyro integration runs at all times, frame or not.
 
-STOP acts at any time through its own synchronizer. While it is 1, no new frame, row, gather or read is started. Gathers and reads in flight complete, and beats already formed are still offered on the stream. ``IDLE`` reads 1 once all of those are done. A row cut by STOP continues where it stopped when STOP returns to 0. STOP is the way to quiesce the engine before a core-only reset: set STOP, wait for ``IDLE``, then assert ``rst_n``.
+STOP is an ordinary bit of ``CTRL``, so a START written with bit 1 at 0 also clears STOP, and a ``CTRL`` write refused with ``apb_pslverr`` changes nothing. STOP acts at any time through its own synchronizer. While it is 1, no new frame, row, gather or read is started. Gathers and reads in flight complete, and beats already formed are still offered on the stream. ``IDLE`` reads 1 once all of those are done. A row cut by STOP continues where it stopped when STOP returns to 0. STOP is the way to quiesce the engine before a core-only reset: set STOP, wait for ``IDLE``, then assert ``rst_n``.
 
 Gyro port
 ---------
@@ -350,7 +350,7 @@ Resets
      - APB side
    * - ``rst_n`` alone
      - everything in the core returns to reset: the frame in progress is dropped, the running quaternion returns to identity, the history empties, ``FRAME_COUNT`` returns to 0. ``gyro_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are 0 from the first ``clk`` edge that sees the reset until two edges after it is released.
-     - keeps its registers. A request that was pending is acknowledged again by the core after its reset, from the held copy that the request loaded, and ``PENDING`` clears then. Status reads show the core's reset values once the status crossing has run again.
+     - keeps its registers. A request that was pending is acknowledged again by the core after its reset, from the held copy that the request loaded, and ``PENDING`` clears then. This also holds for a request that the core acknowledged in the last few ``pclk`` cycles before the reset, whose acknowledge had not yet crossed back: such a START starts a second frame after the reset. Status reads show the core's reset values once the status crossing has run again.
    * - ``presetn`` alone
      - keeps running. A request that had already reached the core is completed with the held copy, which ``presetn`` does not clear. STOP falls to 0 with the APB reset, so a stopped core resumes.
      - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values.
