@@ -353,9 +353,11 @@ Resets
      - keeps its registers. A request that was pending is acknowledged again by the core after its reset, from the held copy that the request loaded, and ``PENDING`` clears then. This also holds for a request that the core acknowledged in the last few ``pclk`` cycles before the reset, whose acknowledge had not yet crossed back: such a START starts a second frame after the reset. Status reads show the core's reset values once the status crossing has run again.
    * - ``presetn`` alone
      - keeps running. A request that had already reached the core is completed with the held copy, which ``presetn`` does not clear. STOP falls to 0 with the APB reset, so a stopped core resumes.
-     - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values.
+     - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values, except that ``PENDING`` reads 1 until the core has acknowledged a request it had already taken.
 
 The AXI4 read port and the AXI4-Stream port share ``rst_n`` with their peers, as the AMBA AXI protocol requires for the two ends of an interface, so a core reset also resets the interconnect's read port and the encoder's sink. Software that cannot reset those stops the engine first, as Frame control says. The gyro sender holds its sample while ``gyro_ready`` is 0.
+
+After a core reset the core works from the reset values of every configuration register, ``GYRO_GAIN`` = 0 among them, until the next LOAD or START is acknowledged. Samples taken before that are integrated with that gain, so software issues a LOAD first.
 
 In the first ``clk`` cycle in which ``gyro_ready`` is 1 after a core reset, a presented sample is taken and integrated with dt = 0. An APB transfer in the first ``pclk`` cycle after ``presetn`` is released completes normally.
 

@@ -248,11 +248,56 @@ def case_edges():
             rows = m.coord_rows(cfg, lambda y: case.pose.q)
         except (ValueError, OverflowError):
             continue
-        pixels = [p for row in rows for p in row["pixels"]]
-        inside = [0 < u < (cfg.src_width - 1) << 5 and 0 < v < (cfg.src_height - 1) << 5 for u, v in pixels]
-        if 2 * sum(inside) > len(pixels):
+        if inside_share(cfg, rows) > 0.5:
+            case.frame(cfg)
+
+    # QREF equals the row pose, so the rotation is exactly the identity and W is
+    # 2^32 at every span point. The rows sit on the older sample, so they share one pose.
+    history = case.pose.history
+    for src, out_f, zoom, shift in (((384, 64), 512, 1.0, (37.3, -11.6)),
+                                    ((768, 64), 1100, 2.7, (-151.2, 9.8)),
+                                    ((192, 32), 700, 0.45, (20.6, 4.1))):
+        cfg = config(src, (96, 16), out_f, src_f=out_f * zoom, shift=shift, t0=fixed(history[-2][0]), tline=0)
+        cfg.qref = case.pose.row_pose(m.row_time(cfg, 0))[0]
+        rows = m.coord_rows(cfg, lambda y: cfg.qref)
+        expect(all(w == 1 << 32 for row in rows for u, w in span_numerators(row, cfg)), "edges: W is not 2^32")
+        exact = [(u << 22) % w == 0 for row in rows for u, w in span_numerators(row, cfg)]
+        expect(sum(exact) >= cfg.out_height, "edges: too few exact quotients")
+        expect(inside_share(cfg, rows) > 0.9, "edges: identity frame leaves the plane")
+        case.frame(cfg)
+
+    # an output window far off the optical axis, tilted so that W is above 2^32
+    draw = random.Random(7)
+    while len(case.frames) < 15:
+        src = draw.choice(((384, 64), (768, 64)))
+        out_f = draw.uniform(600, 1500)
+        geometry = dict(src_f=out_f * draw.uniform(0.5, 1.2),
+                        out_centre=(draw.uniform(-0.5, 0.5) * out_f, draw.uniform(0.5, 0.9) * out_f),
+                        roll=draw.uniform(-20, 20), tilt=draw.uniform(-40, -30), yaw=draw.uniform(-25, 25),
+                        t0=fixed(104), tline=fixed(0.5))
+        try:
+            cfg = config(src, (96, 8), out_f, **geometry)
+            rows = m.coord_rows(cfg, lambda y: case.pose.q)
+            points = sorted(p for row in rows for p in row["spans"])
+            middle = points[len(points) // 2]
+            cfg = config(src, (96, 8), out_f, shift=(src[0] / 2 - middle[0] / 32, src[1] / 2 - middle[1] / 32), **geometry)
+            rows = m.coord_rows(cfg, lambda y: case.pose.q)
+        except (ValueError, OverflowError):
+            continue
+        if all(w > 1 << 32 for row in rows for u, w in span_numerators(row, cfg)) and inside_share(cfg, rows) > 0.8:
             case.frame(cfg)
     return case
+
+
+def span_numerators(row, cfg):
+    terms = row["terms"]
+    for x in range(0, m.row_pixels(cfg, row["chroma"]) + 1, 16):
+        yield terms["u0"] + x * terms["du"], terms["w0"] + x * terms["dw"]
+
+
+def inside_share(cfg, rows):
+    pixels = [p for row in rows for p in row["pixels"]]
+    return sum(0 < u < (cfg.src_width - 1) << 5 and 0 < v < (cfg.src_height - 1) << 5 for u, v in pixels) / len(pixels)
 
 
 def case_wrap():
@@ -273,6 +318,9 @@ def case_core_reset():
     case.frame(cfg, pre=samples([200, 204, 208], delay=0, phase=1.0), write=False, core_reset=True)
     case.frame(cfg, pre=samples([212], delay=20, phase=3.0), write=False)
     case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=2.0), write=False, core_reset=True)
+    case.frame(cfg, pre=samples([212], delay=20, phase=4.0), write=False)
+    case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=5.0), write=False, core_reset=True)
+    case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=6.0), write=False, core_reset=True)
     expect(case.beats[0] != case.beats[case.frames[1]["beat_start"]], "core_reset frames must differ")
     return case
 
@@ -281,6 +329,8 @@ def case_apb_reset():
     cfg = config((384, 32), (384, 4), 300, shift=(1.1, 0.9), roll=1.5, t0=fixed(401), tline=fixed(1))
     case = Case(cfg.gyro_gain)
     case.frame(cfg, pre=samples([400, 404, 408], delay=20))
+    cfg = config((384, 32), (384, 4), 300, shift=(-2.3, 1.4), roll=-2.5, t0=fixed(401), tline=fixed(1))
+    case.frame(cfg)
     return case
 
 
@@ -318,6 +368,12 @@ def case_rotation():
     cfg = config((96, 64), (96, 2), 300, src_f=4800, shift=(0.3, 0.2), roll=85.0, t0=fixed(601), tline=fixed(1))
     expect(split_windows(cfg, case.pose) > 0, "rotation frame 2 has no lane pair that needs two windows")
     case.frame(cfg)
+
+    # 4K rows at the largest roll for which the plan expects the 4K120 rate
+    cfg = config((3840, 2160), (3840, 8), 2000, out_centre=(1920, 4), shift=(4.6, -2.9), roll=6.0,
+                 t0=fixed(601), tline=fixed(0.5))
+    record = case.frame(cfg)
+    expect(not record["gyro_timeout"] and not record["history_miss"], "rotation frame 3 rows must interpolate")
     return case
 
 

@@ -39,6 +39,10 @@ module hutia_tb;
 
   localparam int RUN_LIMIT = 50000;       // cycles per run
 
+  // Inputs change this long after their clock edge, so no input moves with an edge.
+  localparam realtime CLK_SKEW = 0.1;
+  localparam realtime APB_SKEW = 0.5;
+
   // CLOCKS AND RESETS
   logic clk;
   logic pclk;
@@ -208,20 +212,39 @@ module hutia_tb;
 
   // APB MASTER
   logic [31:0] shadow [64];              // last value written to each register
+  bit          apb_owned;                // a transfer to this slave is under way
 
+  // Whenever this slave is not selected, the shared bus carries other slaves'
+  // transfers, with CTRL commands among them, which must change nothing here.
+  always @(posedge pclk)
+    if (!apb_owned) begin
+      apb_psel <= #APB_SKEW 1'b0;
+      apb_penable <= #APB_SKEW 1'($urandom_range(1));
+      apb_pwrite <= #APB_SKEW 1'($urandom_range(1));
+      apb_paddr <= #APB_SKEW $urandom_range(3) == 0 ? CTRL : 12'(4 * $urandom_range(45));
+      apb_pwdata <= #APB_SKEW $urandom_range(1) == 0 ? 32'($urandom_range(7)) : $urandom;
+      apb_pstrb <= #APB_SKEW 4'($urandom_range(15));
+      apb_pprot <= #APB_SKEW 3'($urandom_range(7));
+    end
+
+  // A transfer is entered between pclk edges, so the bus driver above sees apb_owned settled.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
     int waits;
+    apb_owned = 1'b1;
     @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? data : 32'h0;
-    apb_pstrb <= write ? strobe : 4'h0;
+    #APB_SKEW;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'h0;
 
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #APB_SKEW;
+    apb_penable = 1'b1;
 
     waits = 0;
     do begin
@@ -233,13 +256,10 @@ module hutia_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
 
-    // Between transfers the shared bus carries writes for other slaves, which this one must ignore.
-    apb_psel <= 1'b0;
-    apb_penable <= 1'($urandom_range(1));
-    apb_pwrite <= 1'b1;
-    apb_paddr <= 12'(4 * $urandom_range(41));
-    apb_pwdata <= $urandom;
-    apb_pstrb <= 4'hF;
+    #APB_SKEW;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_owned = 1'b0;
 
     if (write && !error)
       for (int b = 0; b < 4; b++)
@@ -312,14 +332,14 @@ module hutia_tb;
     if (gyro_valid && gyro_ready) begin
       gyro_accept_cycle[gyro_head] <= cycle;
       gyro_head <= gyro_head + 1;
-      gyro_valid <= 1'b0;
+      gyro_valid <= #CLK_SKEW 1'b0;
       gyro_count_down <= int'(gyro_list[gyro_head + 1][95:64]);
     end else if (gyro_head == gyro_tail) begin
       gyro_count_down <= int'(gyro_list[gyro_head][95:64]);
     end else if (!gyro_valid) begin
       if (gyro_count_down == 0) begin
-        gyro_valid <= 1'b1;
-        gyro_data <= gyro_list[gyro_head][63:0];
+        gyro_valid <= #CLK_SKEW 1'b1;
+        gyro_data <= #CLK_SKEW gyro_list[gyro_head][63:0];
       end else begin
         gyro_count_down <= gyro_count_down - 1;
       end
@@ -366,6 +386,7 @@ module hutia_tb;
   int burst_beat;
   int burst_number;
   int ar_count;
+  int ar_total;
   int error_count;
   int first_ar_cycle;
 
@@ -431,6 +452,7 @@ module hutia_tb;
     burst_number++;
     burst_tail++;
     ar_count++;
+    ar_total++;
     if (first_ar_cycle < 0)
       first_ar_cycle = cycle;
     if (burst_tail - burst_head > 48)
@@ -443,13 +465,13 @@ module hutia_tb;
     if (!rst_n && slave_follows_reset) begin
       burst_head = burst_tail;
       burst_beat = 0;
-      m_axi_rvalid <= 1'b0;
-      m_axi_rlast <= 1'b0;
-      m_axi_arready <= 1'b0;
+      m_axi_rvalid <= #CLK_SKEW 1'b0;
+      m_axi_rlast <= #CLK_SKEW 1'b0;
+      m_axi_arready <= #CLK_SKEW 1'b0;
     end else begin
       if (m_axi_arvalid && m_axi_arready)
         slave_accept(m_axi_araddr, m_axi_arlen);
-      m_axi_arready <= !slave_arready_random || $urandom_range(3) != 0;
+      m_axi_arready <= #CLK_SKEW !slave_arready_random || $urandom_range(3) != 0;
 
       if (m_axi_rvalid && m_axi_rready) begin
         if (m_axi_rresp != 2'b00)
@@ -465,39 +487,44 @@ module hutia_tb;
       if (!m_axi_rvalid || m_axi_rready) begin
         entry = burst_head % 64;
         next_valid = burst_head != burst_tail && cycle >= burst_due[entry] && !(slave_gaps && $urandom_range(3) == 0);
-        m_axi_rvalid <= next_valid;
+        m_axi_rvalid <= #CLK_SKEW next_valid;
         if (next_valid) begin
-          m_axi_rdata <= dram_beat(entry, burst_beat);
-          m_axi_rlast <= burst_beat == 3;
-          m_axi_rresp <= burst_error[entry] ? 2'b10 : 2'b00;
+          m_axi_rdata <= #CLK_SKEW dram_beat(entry, burst_beat);
+          m_axi_rlast <= #CLK_SKEW burst_beat == 3;
+          m_axi_rresp <= #CLK_SKEW burst_error[entry] ? 2'b10 : 2'b00;
         end else begin
-          m_axi_rdata <= '0;
-          m_axi_rlast <= 1'b0;
-          m_axi_rresp <= 2'b00;
+          m_axi_rdata <= #CLK_SKEW '0;
+          m_axi_rlast <= #CLK_SKEW 1'b0;
+          m_axi_rresp <= #CLK_SKEW 2'b00;
         end
       end
     end
   end
 
   // AXI4-STREAM SINK
-  int sink_mode;                         // 0 ready, 1 random, 2 long stalls
+  int sink_mode;                         // 0 ready, 1 random, 2 long stalls, 3 hold a chosen beat
   int sink_phase;
   bit sink_stalling;
+  int sink_before_hold;                  // beats to take before the held one
+  bit sink_release;
 
   always @(posedge clk) begin
+    if (m_axis_tvalid && m_axis_tready && rst_n)
+      sink_before_hold--;
     case (sink_mode)
-      0: m_axis_tready <= 1'b1;
-      1: m_axis_tready <= $urandom_range(1) == 1;
-      default: begin
+      0: m_axis_tready <= #CLK_SKEW 1'b1;
+      1: m_axis_tready <= #CLK_SKEW $urandom_range(1) == 1;
+      2: begin
         if (sink_phase > 0) begin
           sink_phase <= sink_phase - 1;
-          m_axis_tready <= !sink_stalling && $urandom_range(3) != 0;
+          m_axis_tready <= #CLK_SKEW !sink_stalling && $urandom_range(3) != 0;
         end else begin
           sink_stalling <= !sink_stalling;
           sink_phase <= sink_stalling ? int'($urandom_range(300, 20)) : int'($urandom_range(1500, 100));
-          m_axis_tready <= 1'b0;
+          m_axis_tready <= #CLK_SKEW 1'b0;
         end
       end
+      default: m_axis_tready <= #CLK_SKEW sink_before_hold > 0 || sink_release;
     endcase
   end
 
@@ -777,17 +804,50 @@ module hutia_tb;
     check_frame(0, 1);
   endtask
 
-  task automatic run_4k120();
+  // output pixels per 1000 cycles from the first read to the last beat
+  function automatic longint frame_rate();
     longint cycles;
+    cycles = longint'(last_beat_cycle) - longint'(first_ar_cycle);
+    return (longint'(pixel_count) * 1000 + cycles / 2) / cycles;
+  endfunction
+
+  task automatic run_4k120();
     longint rate;
     run_frame(0, 1, 40000);
-    cycles = longint'(last_beat_cycle) - longint'(first_ar_cycle);
     figure("work_start_ns", cycle_ns(first_ar_cycle));
     figure("work_end_ns", cycle_ns(last_beat_cycle));
-    rate = (longint'(pixel_count) * 1000 + cycles / 2) / cycles;
+    rate = frame_rate();
     figure("px_per_kcycle", rate);
     if (rate < 1245)
       fail($sformatf("%0d pixels per 1000 cycles, below the 4K120 rate of 1245", rate));
+  endtask
+
+  // The 6-degree frame is checked beat by beat. Its rate is reported, not judged.
+  task automatic run_rotation();
+    slave_latency = 60;
+    for (int f = 0; f < 3; f++)
+      run_frame(f, f + 1, 30000);
+    slave_latency = 150;
+    run_frame(3, 4, 45000);
+    figure("roll6_px_per_kcycle", frame_rate());
+  endtask
+
+  // Exactly one frame per START: no read, no beat and no count follow the last one.
+  task automatic check_no_more_frames();
+    logic [31:0] first_status;
+    logic [31:0] last_status;
+    int reads;
+    int beats;
+    wait_status(32'h5, 32'h0, 100, "PENDING 0 and BUSY 0 after the last frame");
+    apb_read(STATUS, first_status);
+    reads = ar_total;
+    beats = beat_count;
+    wait_cycles(3000);
+    apb_read(STATUS, last_status);
+    if (ar_total != reads || beat_count != beats)
+      fail($sformatf("%0d reads and %0d beats after the last frame", ar_total - reads, beat_count - beats));
+    if (last_status[31:16] !== first_status[31:16] || last_status[2:0] !== 3'b000)
+      fail($sformatf("STATUS went from 0x%08h to 0x%08h after the last frame", first_status, last_status));
   endtask
 
   task automatic run_frames(input int limit);
@@ -851,6 +911,75 @@ module hutia_tb;
     start_frame();
     wait_all(15000);
     check_frame(3, 1);
+
+    // reset at the edge that would take the last beat, so the frame never ends
+    slave_follows_reset = 1'b1;
+    send_pre(4);
+    hold_beat(frame_word(4, F_BEAT_COUNT) - 1);
+    start_frame();
+    expect_frames(4, 4);
+    reset_at_held_beat(1'b0);
+    expect_frames(5, 5);
+    wait_reset_status();
+
+    // reset in the cycle after the last beat was taken
+    load_config();
+    send_pre(5);
+    hold_beat(frame_word(5, F_BEAT_COUNT) - 1);
+    start_frame();
+    reset_at_held_beat(1'b1);
+    if (expect_index != expect_end)
+      fail("frame 5 lost beats before the reset");
+    wait_reset_status();
+
+    // the next frame starts clean
+    expect_frames(6, 6);
+    load_config();
+    send_pre(6);
+    start_frame();
+    wait_all(15000);
+    check_frame(6, 1);
+  endtask
+
+  task automatic hold_beat(input int count);
+    sink_before_hold = count;
+    sink_release = 1'b0;
+    sink_mode = 3;
+  endtask
+
+  // The sink holds a frame's last beat, then takes it at the edge where rst_n
+  // is first seen low, or with taken set, one edge before that.
+  task automatic reset_at_held_beat(input bit taken);
+    int start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(clk_period / 2.0);
+      if (cycle - start > 15000)
+        fail("the held beat was never offered");
+    end while (sink_before_hold != 0 || !m_axis_tvalid);
+    repeat (5) @(posedge clk);
+    #(clk_period / 2.0);
+    sink_release = 1'b1;
+    repeat (taken ? 2 : 1) @(posedge clk);
+    #CLK_SKEW;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    sink_mode = 0;
+    wait_cycles(4);
+  endtask
+
+  // A frame cut at its end must not count once the status crossing has run again.
+  task automatic wait_reset_status();
+    logic [31:0] status;
+    wait_status(32'hFFFF_0005, 32'h0, 100, "FRAME_COUNT 0, BUSY 0 and PENDING 0 after the core reset");
+    repeat (10) begin
+      apb_read(STATUS, status);
+      if (status[31:16] !== 16'h0 || status[2])
+        fail($sformatf("STATUS 0x%08h after the core reset, FRAME_COUNT 0 and BUSY 0 expected", status));
+    end
   endtask
 
   task automatic run_apb_reset();
@@ -861,39 +990,45 @@ module hutia_tb;
     load_config();
     send_pre(0);
     start_frame();
-    expect_frames(0, 0);
+    expect_frames(0, 1);
     wait_beats(20, 10000);
-    apb_write(CTRL, STOP);
-    wait_status(32'h2, 32'h2, 200, "IDLE after STOP");
+
+    // the next frame is requested behind a stopped one, so the core holds the request
+    write_config(1);
+    apb_write(CTRL, START | STOP);
+    wait_status(32'h3, 32'h3, 200, "IDLE and PENDING after START with STOP");
 
     // a write held in its access phase during the reset is never accepted
+    apb_owned = 1'b1;
     @(posedge pclk);
-    #0.4;
+    #APB_SKEW;
     presetn = 1'b0;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b1;
-    apb_paddr <= QREF_W;
-    apb_pwdata <= 32'h0012_3456;
-    apb_pstrb <= 4'hF;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = QREF_W;
+    apb_pwdata = 32'h0012_3456;
+    apb_pstrb = 4'hF;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #APB_SKEW;
+    apb_penable = 1'b1;
     repeat (6) @(posedge pclk);
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
+    #APB_SKEW;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
     @(posedge pclk);
 
     // first transfer in the cycle after the release
-    #0.5;
+    #APB_SKEW;
     presetn = 1'b1;
     apb_psel = 1'b1;
-    apb_penable = 1'b0;
     apb_paddr = TICK_CYCLES;
     apb_pwdata = 32'h0;
     apb_pstrb = 4'h0;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #APB_SKEW;
+    apb_penable = 1'b1;
     waits = 0;
     do begin
       @(posedge pclk);
@@ -903,8 +1038,10 @@ module hutia_tb;
     end while (!apb_pready);
     value = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    #APB_SKEW;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_owned = 1'b0;
     if (error || value !== 32'd1000)
       fail($sformatf("first read after presetn: TICK_CYCLES 0x%08h, PSLVERR %b", value, error));
     apb_expect(QREF_W, 32'h0040_0000);
@@ -912,9 +1049,10 @@ module hutia_tb;
     apb_expect(12'h04C, 32'hFFFF_FFFF);
     apb_expect(CTRL, 32'h0);
 
-    // STOP fell with the reset, so the frame resumes and completes
-    wait_all(20000);
-    check_frame(0, 1);
+    // STOP fell with the reset, so frame 0 resumes, and the START that had
+    // reached the core runs frame 1 from the held copy
+    wait_all(30000);
+    check_frame(1, 2);
   endtask
 
   task automatic run_errors();
@@ -994,6 +1132,15 @@ module hutia_tb;
         fail("strobed write got PSLVERR");
     end
     apb_expect(12'h040, 32'h11BB_33DD);
+
+    // other slaves' traffic, CTRL commands among it, leaves every register as written
+    wait_cycles(2000);
+    for (int i = 0; i < 25; i++)
+      apb_expect(read_write[i], shadow[read_write[i][7:2]] & read_write_mask[i]);
+    apb_expect(CTRL, 32'h0);
+    wait_status(32'hFFFF_0007, 32'h0, 1, "no request and no frame after other slaves' traffic");
+    if (ar_total != 0)
+      fail("other slaves' traffic started a read");
 
     // START and LOAD together act as START
     write_config(0);
@@ -1080,6 +1227,10 @@ module hutia_tb;
     sink_mode = 0;
     sink_phase = 0;
     sink_stalling = 1'b0;
+    sink_before_hold = 0;
+    sink_release = 1'b0;
+    apb_owned = 1'b0;
+    ar_total = 0;
     expect_index = 0;
     expect_end = 0;
     expect_frame = 0;
@@ -1127,15 +1278,15 @@ module hutia_tb;
         sink_mode = 2;
         run_frames(40000);
       end
-      "rotation": begin
-        slave_latency = 60;
-        run_frames(30000);
-      end
+      "rotation": run_rotation();
       "errors": run_errors();
       "timeout": run_timeout();
       "regs": run_regs();
       default: fail({"unknown test ", test});
     endcase
+
+    if (test != "idle" && test != "1080p60" && test != "4k120")
+      check_no_more_frames();
 
     wait_cycles(200);
     if (expect_index != expect_end)

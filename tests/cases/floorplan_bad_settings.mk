@@ -1,0 +1,4 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 1.08
