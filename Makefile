@@ -1,0 +1,192 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all
+all: flow
+
+include mk/model.mk mk/bench.mk mk/own.mk mk/unit.mk mk/unit_front.mk mk/unit_cache.mk mk/unit_top.mk
+
+# ============================================================================
+# FUNCTION AND CI
+# ============================================================================
+
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CONFIG := signoff/hutia_eis.toml
+
+.PHONY: bench function ci signoff unit
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+function:
+	$(PYTHON) model/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+unit: unit-coord unit-front unit-cache unit-top
+
+# CI: the function checks and the placement gate run side by side
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function=$$!; \
+	NUM_CORES=$(NUM_CORES) scripts/ci_flow.sh; flow=$$?; \
+	wait $$function; status=$$?; \
+	cat build/ci_function.log; \
+	test $$flow -eq 0 && test $$status -eq 0
+
+signoff:
+	$(MAKE) --no-print-directory flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# ============================================================================
+# PHYSICAL FLOW
+# ============================================================================
+
+# Platform list plus the single-output flop, which has no scan twin, and every
+# RVT cell, whose library is read only for the SDC's port driver.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+FLOW_WORK := $(abspath $(FLOW_BUILD))
+RESULTS   := $(FLOW_WORK)/results/asap7/hutia_eis/base
+LOGS      := $(FLOW_WORK)/logs/asap7/hutia_eis/base
+STAMPS    := $(FLOW_WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	HUTIA_ROOT=$(CURDIR) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Stage keys
+# Each key hashes the content of a stage's inputs and the key before it, so a
+# stage reruns when what it reads changes, whatever the file dates say.
+# Synthesis reads only the settings above the floorplan section.
+key = $(shell (echo "$(1)"; $(2)) | sha256sum | cut -c1-16)
+synth_settings = sed -n '1,/^\# FLOORPLAN/p' flow/config.mk | grep -v '^\#'
+
+SYNTH_KEY := $(call key,$(RTL),cat $(RTL); $(synth_settings))
+NET_KEY   := $(call key,$(SYNTH_KEY),cat constraints/func.sdc flow/scan_swap.tcl)
+FLOOR_KEY := $(call key,$(NET_KEY),cat flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
+PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
+DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
+CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/cts_post.tcl)
+GRT_KEY   := $(call key,$(CTS_KEY),cat flow/final_pre.tcl)
+
+PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+
+# Run one stage after dropping the stamps of this stage and every later one
+define stage
+	@mkdir -p $(STAMPS)
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,$(1)))
+endef
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	@test -n "$(RTL)" || { echo "no RTL files"; exit 1; }
+	$(call stage,synth net floor place dp cts grt)
+	$(ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route
+	$(ORFS) $(RESULTS)/1_2_yosys.v
+	touch $@
+
+# Netlist database with the SDC, then scan flops swapped in before any
+# later stage reads the SDC
+$(STAMPS)/net-$(NET_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	$(call stage,net floor place dp cts grt)
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	touch $@
+
+$(STAMPS)/floor-$(FLOOR_KEY): | $(STAMPS)/net-$(NET_KEY)
+	$(call stage,floor place dp cts grt)
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floor-$(FLOOR_KEY)
+	$(call stage,place dp cts grt)
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/dp-$(DP_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	$(call stage,dp cts grt)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/dp-$(DP_KEY)
+	$(call stage,cts grt)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
+	$(call stage,grt)
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+.PHONY: synth floorplan place flow check-place check-floorplan test-check-place test-check-floorplan
+
+synth: $(STAMPS)/net-$(NET_KEY)
+
+floorplan: $(STAMPS)/floor-$(FLOOR_KEY)
+
+place: $(STAMPS)/place-$(PLACE_KEY)
+	$(MAKE) --no-print-directory check-place
+
+flow: $(STAMPS)/grt-$(GRT_KEY)
+	$(MAKE) --no-print-directory check-place
+
+# Placement gate: timing constraints, macros and supplies, then the floorplan
+# and scan targets
+UNMATCHED := '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)'
+
+check-place:
+	@test -f $(PLACED_ODB) || { echo "missing $(PLACED_ODB)"; exit 1; }
+	! grep -HE $(UNMATCHED) $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(MAKE) --no-print-directory check-floorplan ODB=$(PLACED_ODB)
+
+ODB ?= $(PLACED_ODB)
+CONFIG ?= flow/config.mk
+check-floorplan:
+	CHECK_ODB=$(ODB) CHECK_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must reject a bad settings file and a damaged copy of
+# the placed database.
+test-check-floorplan:
+	@test -f $(PLACED_ODB) || { echo "missing $(PLACED_ODB)"; exit 1; }
+	! CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/bad_settings.log 2>&1
+	grep -F "MAX_ROUTING_LAYER is M9" $(FLOW_WORK)/bad_settings.log
+	grep -F "macro halo is not positive" $(FLOW_WORK)/bad_settings.log
+	GOOD_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_WORK)/bad_layout.odb \
+		$(OPENROAD) tests/cases/floorplan_bad_layout.tcl
+	! CHECK_ODB=$(FLOW_WORK)/bad_layout.odb CHECK_CONFIG=$(CONFIG) \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/bad_layout.log 2>&1
+	grep -F "south pin 0 is m_axis_tdata[1]" $(FLOW_WORK)/bad_layout.log
+	grep -F "not MY R0" $(FLOW_WORK)/bad_layout.log
+
+# The placement gate must reject a name that matches nothing and a damaged
+# copy of the placed database.
+test-check-place:
+	@test -f $(PLACED_ODB) || { echo "missing $(PLACED_ODB)"; exit 1; }
+	printf 'read_db %s\nread_sdc %s\n' $(PLACED_ODB) tests/cases/place_bad_names.sdc > $(FLOW_WORK)/bad_names.tcl
+	$(OPENROAD) $(FLOW_WORK)/bad_names.tcl > $(FLOW_WORK)/bad_names.log 2>&1 || true
+	grep -HE $(UNMATCHED) $(FLOW_WORK)/bad_names.log
+	GOOD_ODB=$(PLACED_ODB) BAD_ODB=$(RESULTS)/3_3_place_damaged.odb \
+		$(OPENROAD) tests/cases/place_bad_layout.tcl
+	! CHECK_STAGE=3_3_place_damaged $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+		RUN_LOG_NAME_STEM=bad_place > $(FLOW_WORK)/bad_place.log 2>&1
+	grep -F "overlaps" $(FLOW_WORK)/bad_place.log
+	grep -F "supply pins unconnected" $(FLOW_WORK)/bad_place.log
+	grep -F "unclocked register" $(FLOW_WORK)/bad_place.log

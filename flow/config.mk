@@ -1,0 +1,71 @@
+export DESIGN_NAME     = hutia_eis
+export DESIGN_NICKNAME = hutia_eis
+export PLATFORM        = asap7
+
+export HUTIA_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export HUTIA_FLOW  = $(HUTIA_ROOT)/flow
+
+# SYNTHESIS
+export VERILOG_FILES     ?= $(sort $(wildcard $(HUTIA_ROOT)/rtl/*.sv))
+export SDC_FILE           = $(HUTIA_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT SLVT
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE    :=
+export ABC_AREA           = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# SRAM VIEWS
+# The fakeram Liberty is a single typical view, so both corners read it and
+# the SDC derates it by 10% in each direction.
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# TIMING CORNERS
+# The RVT buffer library is read only for the port driver that the SDC names.
+# DONT_USE_CELLS on the make command line keeps every RVT cell out of the
+# netlist.
+export PORT_DRIVER_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export PORT_DRIVER_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_DRIVER_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_DRIVER_FAST)
+
+# FLOORPLAN
+# Core 4890 sites by 489 rows (264.06 x 132.03 um), which puts the placed
+# design at 54% utilization. It starts 2.16 um inside the die so that rows,
+# M4 tracks and the site grid share the core origin.
+export DIE_AREA  = 0 0 268.38 136.35
+export CORE_AREA = 2.16 2.16 266.22 134.19
+
+# Pins placed at floorplan, so the flow's own IO placement steps are skipped
+export FOOTPRINT_TCL      = $(HUTIA_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HUTIA_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X  = 0.5
+export MACRO_ROWS_HALO_Y  = 1.08
+export TAPCELL_TCL        = $(HUTIA_FLOW)/tapcell.tcl
+export PDN_TCL            = $(HUTIA_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(HUTIA_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS           = 16
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(HUTIA_FLOW)/detail_place_post.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HUTIA_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(HUTIA_FLOW)/cts_post.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HUTIA_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(HUTIA_FLOW)/final_pre.tcl

@@ -1,0 +1,73 @@
+global sram_clocks
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM joins its own leaf net, below its clock root and through buffers
+# only, that clocks the flop nearest to its clock pin. One leaf each keeps
+# the 25 fF SRAM clock pins from piling up on one buffer.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$inst findITerm CLK] eq $iterm && [$inst findITerm GCLK] eq "NULL"} {
+        dict lappend leaves [$net getName] $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+set taken {}
+dict for {name net_name} $sram_clocks {
+  set sram [$block findInst $name]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "cts_post.tcl: clock net $net_name of $name is gone"
+  }
+  lassign [$sram getLocation] sram_x sram_y
+  set best ""
+  set best_distance 0
+  dict for {leaf flops} [tree_leaves $root] {
+    if {[dict exists $taken $leaf]} continue
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts_post.tcl: no register leaf under $net_name for $name"
+  }
+  dict set taken $best 1
+  [$sram findITerm clk] connect [$block findNet $best]
+  puts "cts_post.tcl: $name clocked from $best"
+}
+
+# TIMING AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now, so the SDC is read again before repair.
+set ::clock_tree_built 1
+source $::env(HUTIA_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+report_worst_slack -max
+report_worst_slack -min

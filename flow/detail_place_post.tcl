@@ -1,0 +1,2 @@
+# Buffers from placement repair come without supply connections.
+global_connect

@@ -1,0 +1,4 @@
+# M8 and M9 carry only the grid and have no resistance in the platform, which
+# stops the drop analysis. Values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
