@@ -49,7 +49,7 @@ First review
      - The sampler and packer do not fit at the west end of the SRAM row: about 1,500 um2 up to the row top against about 1,440 um2 of cells.
      - serious
      - Gather crossbar and samplers north of the row centre, packer north of the row's west end with its output registers in the south band.
-     - Trial placement's density and congestion maps and worst sampler paths (open until the placed run is recorded in the run records).
+     - Trial placement (run ``place-1``): the SRAM row with logic in its channels places at 54% with no sampler path among the worst. The congestion map is judged at global route, which has not run yet (open).
 
 Minor findings
 --------------
@@ -145,7 +145,7 @@ Second reading
      - At 10 degrees a 48-sample group needs about 10.5 luma or 6.2 chroma rows, so two lanes need 1.7 and 2.1 beats a cycle from a port that carries one. A 4K frame then reaches at best 1.10 pixels a cycle, below the 1.244 of 4K120.
      - serious
      - The plan derives the roll limits instead: full rate to about 2 degrees, the 4K120 rate to about 6 degrees, correct but slower beyond.
-     - ``test=4k120`` at small roll. A 4K120 run at 6 degrees is not in the bench yet (open).
+     - ``test=4k120`` at small roll (1762 pixels per 1000 cycles). ``test=rotation`` checks a 3840-wide frame at 6 degrees against the model and measured 1159, below the 1245 expected, so the 6-degree rate is open and listed as pending.
    * - R2
      - In 1080p60 at 10 degrees a row reaches 167 rows further down, 2.57 ms of readout, but 16 samples at 8 kHz span 1.875 ms, so every row takes the oldest pose.
      - serious

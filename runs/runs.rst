@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. WNS and TNS are setup figures of the flow's own report at the stage reached. Hold is at FF. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``synth-1``
+     - 5e48cf3, 590fe22
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 87,485 cells, 17,288 um2 with 5,504 um2 of SRAM Liberty area
+   * - ``place-1``
+     - 5e48cf3, 590fe22
+     - detailed placement
+     - -31 global, -45 detailed
+     - -0.50 global, -1.30 detailed
+     - -16.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 54.0% utilization of 264.06 x 132.03 um
+   * - ``cts-1``
+     - 5e48cf3, 590fe22 with an older tree hook
+     - clock tree, stopped during repair
+     - -232 after repair (-491 before)
+     - -92.1 before repair
+     - not reached
+     - not routed
+     - not routed
+     - as ``place-1``
+
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` in *Clock gates at the root*.
