@@ -61,7 +61,8 @@ module hutia_cache_fetch (
 
   hutia_cache_fifo #(
     .WIDTH(29),
-    .DEPTH(4)
+    .DEPTH(4),
+    .LATE_PUSH(1'b1)
   ) request_queue (
     .clk      (clk),
     .reset_n  (reset_n),
@@ -146,7 +147,8 @@ module hutia_cache_fetch (
 
   hutia_cache_fifo #(
     .WIDTH(8),
-    .DEPTH(MAX_OUTSTANDING)
+    .DEPTH(MAX_OUTSTANDING),
+    .LATE_PUSH(1'b1)
   ) owner_queue (
     .clk      (clk),
     .reset_n  (reset_n),
