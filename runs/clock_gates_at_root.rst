@@ -20,3 +20,34 @@ The skew report shows the cause:
 A clock gate in front of a whole unit sits near the root of the tree, so its clock arrives about 570 ps before the clocks of the flops that compute its enable. The enable logic then has well under half a period. No amount of resizing recovers that, so the fix is in the RTL: every unit-level enable is computed one cycle ahead and driven to the gate straight from a flop.
 
 In the same run four SRAMs hung on one leaf net of the tree. The tree hook now gives each SRAM a leaf of its own, and connects the supplies of repair buffers after every repair, because the placement gate had found ten such buffers without supply connections. Neither change has been run yet.
+
+Fix
+---
+
+Commit 2e0489d drives the unit enables of the cache and packer from a flop that holds the last cycle's activity, OR'd only with wake-up inputs that are themselves flop outputs (and ``m_axi_rvalid``, a port). The cache's row, request and queue gates now open on register outputs, and the decoder forms the slot sum a cycle earlier, which also shortens the ``cache.refresh`` to ``cache.issue_hit`` path of ``place-1``.
+
+It has not been through a clock tree run yet. We screened it with the flow's synthesis and OpenSTA, ideal clocks, every ICG clock pin 300 ps early, 5% derates and 30 ps uncertainty, without wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - ICG enables below 0 ps / below +60 ps (318 gates)
+     - 31 / 81
+     - 10 / 12
+   * - ``cache.unit_gate``
+     - +63 ps
+     - +192 ps
+   * - ``cache.slot[*].row_gate``, worst
+     - -164 ps
+     - +258 ps
+   * - worst arrival at ``cache.issue_hit*``
+     - 847.6 ps
+     - 818.8 ps
+   * - cells
+     - 87,923
+     - 88,814
+
+The ten enables still below zero are all in the pose unit (``local_gate`` -179 ps, ``quiet_gate`` -156 ps, ``job_gate`` -122 ps and others). Some start at the ``gyro_valid`` port, whose 550 ps budget leaves nothing against a gate clock 300 ps early, and others at the quiet-counter compare. The same registered-enable change was tried in the coordinate generator and withdrawn, because its divider phase counter and the pose unit's step counter advance on every clock they receive, so closing a gate one cycle late changes their timing. Both units need the counter held in that cycle before their gates can be registered. The testbench, coverage, mutants (27 of 30 and 17 of 20) and the unit benches pass on 2e0489d, and the twelve run logs equal those of the RTL before.
