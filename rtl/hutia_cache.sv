@@ -69,22 +69,10 @@ module hutia_cache
   // The bank and register gates below sit behind this one.
   logic cache_clk;
   logic unit_active;
-  logic unit_enable;
-
-  // The enable is registered because the gate clock arrives well ahead of
-  // the flops' clocks. It covers the activity terms a cycle late. The inputs
-  // that wake an idle cache are register outputs or a port and go straight
-  // to ENA.
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      unit_enable <= 1'b1;
-    else
-      unit_enable <= unit_active;
-  end
 
   hutia_clock_gate unit_gate (
     .clk        (clk),
-    .enable     (unit_enable || span_valid || pix_valid || credit_return || frame_start || m_axi_rvalid || !reset_n),
+    .enable     (unit_active || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (cache_clk)
   );
@@ -126,7 +114,6 @@ module hutia_cache
   logic [15:0]       slot_filling;
   logic              any_filling;
   logic [15:0]       slot_unused;               // no tracked span uses the slot
-  logic [15:0]       row_touch;                 // row gate enables
 
   always_comb begin
     for (int s = 0; s < 16; s++)
@@ -325,7 +312,7 @@ module hutia_cache
 
     hutia_clock_gate row_gate (
       .clk        (cache_clk),
-      .enable     (row_touch[s] || !reset_n),
+      .enable     (retag_here || request_here || fill_here || clear_tables || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (row_clk)
     );
@@ -641,7 +628,7 @@ module hutia_cache
   logic [LANES-1:0][11:0]      decode_row_bottom;
   logic [LANES-1:0][4:0]       decode_fx;
   logic [LANES-1:0][4:0]       decode_fy;
-  logic [LANES-1:0][1:0][3:0]  decode_slot;
+  logic [3:0]                  decode_offset;
   logic [3:0]                  decode_flags;
 
   hutia_clock_gate decode_gate (
@@ -660,9 +647,7 @@ module hutia_cache
     decode_row_bottom <= lane_row_bottom;
     decode_fx <= lane_fx;
     decode_fy <= lane_fy;
-    for (int l = 0; l < LANES; l++)
-      for (int c = 0; c < 2; c++)
-        decode_slot[l][c] <= lane_group[l][c][3:0] + track_offset[track_decode];
+    decode_offset <= track_offset[track_decode];
     decode_flags <= input_flags;
   end
 
@@ -671,9 +656,6 @@ module hutia_cache
   // group. A group that does not complete its issue is looked up again from
   // its own fields in the next cycle, which does not issue, so the input
   // select of the lookup comes from a register.
-  // The slot sum is formed at decode. A refresh takes its slots from
-  // issue_slot, which was loaded from the same group when it was taken, so
-  // no adder follows the refresh select.
   logic                        refresh;
   logic                        issue_held;
   logic                        issue_final;
@@ -687,9 +669,9 @@ module hutia_cache
   logic [LANES-1:0][11:0]      held_row_bottom;
   logic [LANES-1:0][4:0]       held_fx;
   logic [LANES-1:0][4:0]       held_fy;
+  logic [3:0]                  held_offset;
   logic [3:0]                  held_flags;
   logic [LANES-1:0]            held_pending;
-  logic [LANES-1:0][1:0][3:0]  issue_slot;
 
   assign lookup_take = decode_valid && !refresh && (!issue_held || issue_final);
 
@@ -709,6 +691,7 @@ module hutia_cache
     held_row_bottom <= decode_row_bottom;
     held_fx <= decode_fx;
     held_fy <= decode_fy;
+    held_offset <= decode_offset;
     held_flags <= decode_flags;
   end
 
@@ -717,6 +700,7 @@ module hutia_cache
   logic [LANES-1:0][1:0]       look_parity;
   logic [LANES-1:0][11:0]      look_row_top;
   logic [LANES-1:0][11:0]      look_row_bottom;
+  logic [3:0]                  look_offset;
   logic                        look_chroma;
 
   assign look_group = refresh ? held_group : decode_group;
@@ -724,6 +708,7 @@ module hutia_cache
   assign look_parity = refresh ? held_parity : decode_parity;
   assign look_row_top = refresh ? held_row_top : decode_row_top;
   assign look_row_bottom = refresh ? held_row_bottom : decode_row_bottom;
+  assign look_offset = refresh ? held_offset : decode_offset;
   assign look_chroma = refresh ? held_flags[3] : decode_flags[3];
 
   logic [LANES-1:0][1:0][3:0]  found_slot;
@@ -752,7 +737,7 @@ module hutia_cache
       logic [15:0]        requested;
       logic [15:0]        filled;
 
-      assign slot_index = refresh ? issue_slot[l][c] : decode_slot[l][c];
+      assign slot_index = look_group[l][c][3:0] + look_offset;
       assign requested = row_requested[slot_index];
       assign filled = row_filled[slot_index];
       assign match = tag_valid[slot_index] && tag_chroma[slot_index] == look_chroma && tag_group[slot_index] == look_group[l][c];
@@ -813,6 +798,7 @@ module hutia_cache
     end
   end
 
+  logic [LANES-1:0][1:0][3:0]  issue_slot;
   logic [LANES-1:0][1:0]       issue_hit;
   logic [LANES-1:0][1:0]       issue_retag;
   logic [LANES-1:0][1:0]       issue_need_top;
@@ -1069,30 +1055,6 @@ module hutia_cache
   always_ff @(posedge cache_clk) begin
     ahead_slot <= miss_slot;
     ahead_index <= ahead_pick;
-  end
-
-  // ROW GATES
-  // A row gate opens for every slot that a request, fill, re-tag or clear
-  // could touch in this cycle, from register outputs only. The row update
-  // still decides what is written, so the wider opening changes nothing.
-  logic [LANES-1:0][15:0] lane_touch;
-
-  for (genvar l = 0; l < LANES; l++) begin : touch_lane
-    assign lane_touch[l] = issue_held ? (16'(1) << issue_slot[l][0]) | (16'(1) << issue_slot[l][1]) : '0;
-  end
-
-  always_comb begin
-    row_touch = hold ? '1 : '0;
-    for (int l = 0; l < LANES; l++)
-      row_touch = row_touch | lane_touch[l];
-    if (ahead_valid)
-      row_touch[ahead_slot] = 1'b1;
-    if (prefetch_request_valid)
-      row_touch[prefetch_request_slot] = 1'b1;
-    if (fill_valid)
-      row_touch[fill_slot] = 1'b1;
-    if (lock_valid)
-      row_touch[lock_slot] = 1'b1;
   end
 
   // IN FLIGHT

@@ -61,8 +61,7 @@ module hutia_cache_fetch (
 
   hutia_cache_fifo #(
     .WIDTH(29),
-    .DEPTH(4),
-    .LATE_PUSH(1'b1)
+    .DEPTH(4)
   ) request_queue (
     .clk      (clk),
     .reset_n  (reset_n),
@@ -147,8 +146,7 @@ module hutia_cache_fetch (
 
   hutia_cache_fifo #(
     .WIDTH(8),
-    .DEPTH(MAX_OUTSTANDING),
-    .LATE_PUSH(1'b1)
+    .DEPTH(MAX_OUTSTANDING)
   ) owner_queue (
     .clk      (clk),
     .reset_n  (reset_n),

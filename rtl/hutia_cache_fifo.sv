@@ -1,8 +1,7 @@
 // First-in first-out buffer of the source cache with gated entries.
 module hutia_cache_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter bit LATE_PUSH = 1'b0                  // push settles too late for the entry gates
+  parameter int DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
@@ -41,28 +40,19 @@ module hutia_cache_fifo #(
   // ENTRIES
   logic [WIDTH-1:0] entry [DEPTH];
 
-  // With LATE_PUSH the gate opens on the write pointer alone, and push only
-  // selects between new data and the held value, which keeps the push logic
-  // off the gate enable.
   for (genvar e = 0; e < DEPTH; e++) begin : slot
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
     hutia_clock_gate gate (
       .clk        (clk),
-      .enable     (((push || LATE_PUSH) && write_pointer == POINTER_BITS'(e)) || !reset_n),
+      .enable     ((push && write_pointer == POINTER_BITS'(e)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
 
-    if (LATE_PUSH) begin : held
-      always_ff @(posedge entry_clk)
-        if (push)
-          value <= push_data;
-    end else begin : loaded
-      always_ff @(posedge entry_clk)
-        value <= push_data;
-    end
+    always_ff @(posedge entry_clk)
+      value <= push_data;
 
     assign entry[e] = value;
   end

@@ -386,22 +386,18 @@ module hutia_cache_prefetch (
     end
   end
 
-  // The gate opens for the whole walk, because request_load depends on the
-  // gather side through request_taken and settles too late for the enable.
   logic request_clk;
 
   hutia_clock_gate request_gate (
     .clk        (clk),
-    .enable     (walk_valid || !reset_n),
+    .enable     (request_load || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (request_load) begin
-      request_slot <= check_slot;
-      request_index <= lowest;
-    end
+    request_slot <= check_slot;
+    request_index <= lowest;
   end
 
   // A window that moves down is placed at the top row of the span and one

@@ -63,26 +63,15 @@ module hutia_packer
   beat_t                      skid_beat;
 
   // UNIT CLOCK GATE
-  // The enable is registered because the gate clock arrives well ahead of
-  // the flops' clocks. It covers the activity terms a cycle late, and
-  // tap_valid is a register output that wakes an idle packer directly.
   logic buffer_empty;
   logic unit_active;
-  logic unit_enable;
 
   assign buffer_empty = write_pointer == read_pointer;
   assign unit_active = tap_valid || (|valid_delay) || !buffer_empty || output_full || skid_full || credit_return || frame_done;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      unit_enable <= 1'b1;
-    else
-      unit_enable <= unit_active;
-  end
-
   hutia_clock_gate control_gate (
     .clk        (clk),
-    .enable     (unit_enable || tap_valid || !reset_n),
+    .enable     (unit_active || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (control_clk)
   );
