@@ -51,3 +51,17 @@ It has not been through a clock tree run yet. We screened it with the flow's syn
      - 88,814
 
 The ten enables still below zero are all in the pose unit (``local_gate`` -179 ps, ``quiet_gate`` -156 ps, ``job_gate`` -122 ps and others). Some start at the ``gyro_valid`` port, whose 550 ps budget leaves nothing against a gate clock 300 ps early, and others at the quiet-counter compare. The same registered-enable change was tried in the coordinate generator and withdrawn, because its divider phase counter and the pose unit's step counter advance on every clock they receive, so closing a gate one cycle late changes their timing. Both units need the counter held in that cycle before their gates can be registered. The testbench, coverage, mutants (27 of 30 and 17 of 20) and the unit benches pass on 2e0489d, and the twelve run logs equal those of the RTL before.
+
+Placement of the fix
+--------------------
+
+Run ``place-2`` placed commit 2e0489d with the flow of ``place-1``. Setup got worse:
+
+::
+
+    global place report_wns
+    wns max -81.26
+    global place report_tns
+    tns max -22086.93
+
+The worst path now starts at ``regs.stop_sync.q`` near the west edge, crosses the block through three placement buffers and ends at ``cache.slot[3].requested[5]`` after about 25 logic levels (1016.65 ps of arrival). The synchronized stop level feeds the cache's request and row-state logic directly, and the row-state enables that 2e0489d rebuilt from register outputs lengthened that cone. We reverted 2e0489d (commit db3737c), so the landed RTL is again that of ``place-1``. The enable fix returns together with a local register for ``stop`` in the cache, whose one extra cycle of stop latency must first be shown harmless to IDLE, which ANDs the stop level with the cache's quiet state.

@@ -43,4 +43,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``place-1``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` in *Clock gates at the root*.
+   * - ``place-2``
+     - 2e0489d, 590fe22
+     - global placement
+     - -81
+     - -22.1
+     - not reached
+     - not routed
+     - not routed
+     - 88,814 cells, 54% utilization
+
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*.

@@ -10,7 +10,7 @@ The design is **not signed off**: it has been taken through global and detailed 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | placed: WNS -31 ps, TNS -0.50 ns | `place-1` |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | global placement: WNS -31 ps, TNS -0.50 ns; the first clock tree run missed by 232 ps at a unit clock gate | `place-1`, `cts-1` |
 | 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL |
 | throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL |
 | standard cells | about 50,000 (estimate) | 87,923 after synthesis | `place-1` |
