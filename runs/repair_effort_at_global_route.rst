@@ -1,27 +1,26 @@
 Repair effort at global route
 =============================
 
-Run ``route-1`` took the detailed-placed database of ``place-1`` (RTL 5e48cf3) through the clock tree, timing repair and global routing with the new routing, fill, final and view stages, on six threads. It started from a copy of that placement, so synthesis and placement were not run again. The unit clock gate paths of ``cts-1`` are still in this RTL and were expected to fail setup.
+Run ``route-1`` took the detailed-placed database of ``place-1`` (RTL 5e48cf3) into the clock tree, timing repair and global routing, on six threads. It started from a copy of that placement, so synthesis and placement were not run again. The unit clock gate paths of ``cts-1`` are still in this RTL, and they were expected to fail setup. The run had not left global routing when it was stopped, so detailed routing, fill, the final report, the GDS and the views have not run yet. The hooks it used for the later stages (global-route repair limit, final report, views) are still being written and have not landed.
 
 Clock tree
 ----------
 
-The eight SRAM clock pins came off the net before the tree and each went onto a leaf of its own afterwards:
+The eight SRAM clock pins came off the net before the tree, and each went onto a leaf of its own afterwards:
 
 ::
 
     cts_pre.tcl: 8 SRAM clock pins taken off the tree
     cts_post.tcl: cache.gather.bank\[0\].sram.macro clocked from clknet_leaf_34_cache.cache_clk_regs
-    ...
     [INFO CTS-0033] Balancing latency for clock clk
     [INFO CTS-0036]  inserted 159 delay buffers
 
-The tree builder balances the gated branches against the free ones by itself (179 delay buffers over both clocks). ``-balance_levels`` is reported as obsolete (CTS-0132) and does nothing, so it is not in the settings. With placement parasitics after repair, the SRAM clock pins arrive at 651 to 751 ps at SS, against 500 to 758 ps for the ``clk`` flops. The unit gates still sit near the root, which gives 548 ps of setup skew on ``cache.unit_gate.icg``.
+The tree builder balances gated branches against free ones by itself, and it added 179 delay buffers over both clocks. ``-balance_levels`` is reported as obsolete (CTS-0132) and has no effect, so the settings leave it out. With placement parasitics after repair, the SRAM clock pins arrive at 651 to 751 ps and the ``clk`` flops at 500 to 758 ps. The unit gates still sit near the root, which leaves 548 ps of setup skew at ``cache.unit_gate.icg``.
 
 Repair after the tree
 ---------------------
 
-The SDC is read again after the tree, and setup and hold are repaired at SS and FF in one session. This took 20.7 minutes. Setup stopped at the unit gate enable, as in ``cts-1``, while the total fell from -25.4 to -10.9 ns. Hold repair inserted 4,484 buffers and gave up with RSZ-0064:
+The SDC is read again once the tree is built. Setup and hold are then repaired at SS and FF together in one session, which took 20.7 minutes. Setup stopped at the unit gate enable, as in ``cts-1``, while the repair's own total fell from -25.4 to -14.7 ns (-10.9 ns in the report after it). Hold repair inserted 4,484 buffers and then gave up:
 
 ::
 
@@ -32,14 +31,14 @@ The SDC is read again after the tree, and setup and hold are repaired at SS and 
     worst slack min -137.52
     tns min -21081.38
 
-Most remaining hold misses are scan shift paths. At FF, 1,123 endpoints fail on a scan input, 190 on a data input and 75 elsewhere, among them the address pins of ``cache.gather.bank[1]`` at -92 ps. The shift paths run between flops whose clocks differ by the gate skew above, and hold buffers there would break setup, which repair does not allow. We expect most of them to go with the registered enables.
+Most of the remaining hold misses are on scan shift paths. At FF, 1,123 endpoints fail on a scan input, 190 on a data input and 75 elsewhere, among them the address pins of ``cache.gather.bank[1]`` at -92 ps. The shift paths join flops whose clocks differ by the gate skew above, and a hold buffer there would break setup, which repair does not allow. We expect most of these misses to go with the registered enables.
 
-A bound on repair that the setup stage ignores was tried first. ``repair_timing -max_iterations 200`` ran past iteration 860 without stopping, so it was taken out again.
+``repair_timing -max_iterations 200`` was tried first as a bound on this repair. Setup repair ran past iteration 860 regardless, so the option was taken out again.
 
 Global route
 ------------
 
-Global routing found no overflow with the platform's layer adjustments, so no layer adjustment of our own is set:
+Global routing found no overflow with the platform's layer adjustments, so we set none of our own:
 
 ::
 
@@ -48,7 +47,17 @@ Global routing found no overflow with the platform's layer adjustments, so no la
     M3             1067500        351590           32.94%             0 /  0 /  0
     Total          4685056        947150           20.22%             0 /  0 /  0
 
-Pin access took 19 minutes of this stage, and the routing itself under one minute. The repair that follows is the one decision of this run. A second full setup pass would cost as long as the first for little gain, so the global-route hook limits setup repair to the worst 5% of the violating endpoints (``TNS_END_PERCENT``). Hold repair is not limited.
+Pin access took 19 minutes of the stage and routing under one minute (708,906 um of wire). The repair that follows is what this run decided. A full second setup pass would cost as long as the first for little gain, so the global-route hook limits setup repair to the worst 5% of the violating endpoints (``TNS_END_PERCENT``). Hold repair is not limited.
+
+The limit keeps the endpoint count down but not the time. Setup repair still took about 23 minutes for 37 of 758 endpoints, because the unit gate endpoint alone used most of 722 iterations and the closing pass another 300. It ended at -238.4 ps with 644 endpoints failing. Hold repair then started on 2,744 failing endpoints with global-route parasitics:
+
+::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -126.118 | -19692.941 | homography.terms_valid$_SDFFE_PN0P_/SI
+         1050 |       0 |    2449 |            0 |    +0.9% | -88.316 | -3949.466 | homography.terms_valid$_SDFFE_PN0P_/SI
+
+It was still running 74 minutes into the stage. Both repairs at this stage are slow only because of the unit gate skew, so the limit stays as it is until the new RTL has been through the flow.
 
 Results
 -------
@@ -69,21 +78,36 @@ Results
      - -16.7 (ideal clocks)
      - -0.41
    * - clock tree, before repair
-     - 33.5 for the stage
+     - 33.5 for the whole stage
      - -491.3
      - -92.1
      - -712.9
-     - n/a
+     - not reported
    * - clock tree, after repair
-     - (included)
+     - 20.7 of the 33.5
      - -230.5
      - -10.9
      - -137.5
      - -21.1
+   * - global route, after setup repair
+     - about 47 so far
+     - -238.4
+     - not reported
+     - -126.1
+     - -19.7
+   * - global route, during hold repair
+     - 74 so far
+     - n/a
+     - n/a
+     - -88.3
+     - -3.95
 
-Setup is at SS and hold at FF. The figures before repair still use the SDC read before the tree, which times the ports against an ideal clock.
+Setup is at SS and hold at FF. The figures before repair at the tree still use the SDC as read before the tree, which times the ports against an ideal clock. Global-route overflow was 0.
 
 Not run or not checked
 ----------------------
 
-Nothing in this run was signed off, and the signoff command was not run.
+- Detailed routing, its DRC count, antenna repair and check, fill, the final report with SPEF read for each corner, the GDS merge and the views. The view script was run once on the placed database, with extraction left out, to check that it writes the LEF, the netlist and a Liberty view for each corner.
+- ASAP7 has no antenna rules, so the antenna figures will be zero whatever the routing.
+- The stage stamps in the run folder carry the settings as launched, with ``-balance_levels`` and ``-max_iterations`` still in them, so a new ``make`` reruns the tree.
+- The signoff command was not run.

@@ -52,5 +52,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - not routed
      - 88,814 cells, 54% utilization
+   * - ``route-1``
+     - 5e48cf3, 590fe22 with clock tree, routing and view hooks not yet landed
+     - global route, in hold repair
+     - -230 after the tree, -238 after setup repair at global route
+     - -10.9 after the tree
+     - -138 after the tree, -88 during repair at global route
+     - 0
+     - not routed
+     - 56% utilization after the tree (19,548 um2)
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` in *Repair effort at global route*.
