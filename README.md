@@ -11,14 +11,15 @@ The design is **not signed off**: it has been taken through global and detailed 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | global placement: WNS -31 ps, TNS -0.50 ns; the first clock tree run missed by 232 ps at a unit clock gate | `place-1`, `cts-1` |
-| 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL |
-| throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL |
-| standard cells | about 50,000 (estimate) | 87,923 after synthesis | `place-1` |
+| 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL, commit 4707937 |
+| throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL, commit 4707937 |
+| standard cells | about 50,000 (estimate) | 87,923 after synthesis | `place-1` (RTL 5e48cf3) |
 | utilization | 54% | 54.0% of a 264.06 x 132.03 um core | `place-1` |
-| SLVT share | at most 35% of cells | 4.3% | `place-1` |
-| idle power | at most 15% of the 4K120 load | 5.9% (synthesized netlist, no parasitics) | own check |
-| 1080p60 power | at most 30% of the 4K120 load | 17.6% (synthesized netlist, no parasitics) | own check |
+| SLVT share | at most 35% of cells | 4.3% of placed cells | `scripts/vt_share` on `place-1` |
+| idle power | at most 15% of the 4K120 load | 5.9% (synthesized netlist of 5e48cf3, TT, no parasitics) | `scripts/power_ratios` |
+| 1080p60 power | at most 30% of the 4K120 load | 17.6% (synthesized netlist of 5e48cf3, TT, no parasitics) | `scripts/power_ratios` |
 | static IR drop | at most 2% per rail | not run yet | |
+| global route | no overflow | 0 overflow; setup -238 ps and hold -88 ps at FF during repair | `route-1` |
 | DRC, LVS, hold at FF | clean | not run yet | |
 
 ## Tools
