@@ -39,9 +39,16 @@ ci:
 	cat build/ci_function.log; \
 	test $$flow -eq 0 && test $$status -eq 0
 
+# The whole level from a clean checkout: the flow to GDS and the hand-off
+# views, the sign-off command in both modes, then the project's own checks on
+# the final results. The block is flat, so there is no hierarchy for flat
+# timing to join.
 signoff:
 	$(MAKE) --no-print-directory flow
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	$(MAKE) --no-print-directory own-signoff; own=$$?; \
+	test $$status -eq 0 && test $$own -eq 0
 
 # ============================================================================
 # PHYSICAL FLOW
@@ -69,17 +76,23 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Stage keys
 # Each key hashes the content of a stage's inputs and the key before it, so a
 # stage reruns when what it reads changes, whatever the file dates say.
-# Synthesis reads only the settings above the floorplan section.
+# Synthesis reads only the settings above the floorplan section, and each
+# later stage only its own section of the settings.
 key = $(shell (echo "$(1)"; $(2)) | sha256sum | cut -c1-16)
 synth_settings = sed -n '1,/^\# FLOORPLAN/p' flow/config.mk | grep -v '^\#'
+floor_settings = sed -n '1,/^\# CLOCK TREE/p' flow/config.mk
+section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
 
 SYNTH_KEY := $(call key,$(RTL),cat $(RTL); $(synth_settings))
 NET_KEY   := $(call key,$(SYNTH_KEY),cat constraints/func.sdc flow/scan_swap.tcl)
-FLOOR_KEY := $(call key,$(NET_KEY),cat flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
+FLOOR_KEY := $(call key,$(NET_KEY),$(floor_settings); cat flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
 DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
-CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/cts_post.tcl)
-GRT_KEY   := $(call key,$(CTS_KEY),cat flow/final_pre.tcl)
+CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl; $(call section,CLOCK TREE))
+GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
+ROUTE_KEY := $(call key,$(GRT_KEY),)
+FINAL_KEY := $(call key,$(ROUTE_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
+VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
 
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
@@ -91,7 +104,7 @@ endef
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@test -n "$(RTL)" || { echo "no RTL files"; exit 1; }
-	$(call stage,synth net floor place dp cts grt)
+	$(call stage,synth net floor place dp cts grt route final views)
 	$(ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 	touch $@
@@ -99,42 +112,69 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 # Netlist database with the SDC, then scan flops swapped in before any
 # later stage reads the SDC
 $(STAMPS)/net-$(NET_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
-	$(call stage,net floor place dp cts grt)
+	$(call stage,net floor place dp cts grt route final views)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
 	touch $@
 
 $(STAMPS)/floor-$(FLOOR_KEY): | $(STAMPS)/net-$(NET_KEY)
-	$(call stage,floor place dp cts grt)
+	$(call stage,floor place dp cts grt route final views)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floor-$(FLOOR_KEY)
-	$(call stage,place dp cts grt)
+	$(call stage,place dp cts grt route final views)
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(STAMPS)/dp-$(DP_KEY): | $(STAMPS)/place-$(PLACE_KEY)
-	$(call stage,dp cts grt)
+	$(call stage,dp cts grt route final views)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/dp-$(DP_KEY)
-	$(call stage,cts grt)
+	$(call stage,cts grt route final views)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
-	$(call stage,grt)
-	$(ORFS) clean_route
+	$(call stage,grt route final views)
+	$(ORFS) clean_route clean_finish
 	$(ORFS) do-5_1_grt
 	touch $@
 
-.PHONY: synth floorplan place flow check-place check-floorplan test-check-place test-check-floorplan
+$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
+	$(call stage,route final views)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, report and GDS
+$(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	$(call stage,final views)
+	$(ORFS) clean_finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Abstract, netlist, SDC, and Liberty and SPEF for each corner. Each corner
+# runs in a session of its own, because with both loaded the fast model takes
+# the slow clock-to-output times.
+VIEWS := $(FLOW_WORK)/views
+
+$(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
+	$(call stage,views)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) run CORNERS=$$corner VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	touch $@
+
+.PHONY: synth floorplan place flow views flow-keys check-place check-floorplan test-check-place test-check-floorplan
 
 synth: $(STAMPS)/net-$(NET_KEY)
 
@@ -143,8 +183,16 @@ floorplan: $(STAMPS)/floor-$(FLOOR_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
 	$(MAKE) --no-print-directory check-place
 
-flow: $(STAMPS)/grt-$(GRT_KEY)
+flow: $(STAMPS)/final-$(FINAL_KEY)
 	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/6_final.odb
+
+views: $(STAMPS)/views-$(VIEWS_KEY)
+
+# Stage stamps that the current sources call for
+flow-keys:
+	@echo synth-$(SYNTH_KEY) net-$(NET_KEY) floor-$(FLOOR_KEY) place-$(PLACE_KEY) dp-$(DP_KEY) \
+		cts-$(CTS_KEY) grt-$(GRT_KEY) route-$(ROUTE_KEY) final-$(FINAL_KEY) views-$(VIEWS_KEY)
 
 # Placement gate: timing constraints, macros and supplies, then the floorplan
 # and scan targets

@@ -61,11 +61,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HUTIA_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(HUTIA_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Clock gate pins are balanced as plain sinks: every gate stands at one depth
+# (icg_clone.tcl), and the tree builder's estimate of the branch below each
+# gate left 200 ps of skew between gated and free registers (runs/cts.rst).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
 export HUTIA_SDC              = $(SDC_FILE)
+export HUTIA_GATE_SINKS       = 32
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(HUTIA_FLOW)/grt_pre.tcl
+
+# FINAL
+# The fakeram macros have no layout, so the GDS merge leaves them as empty
+# cells.
 export PRE_FINAL_REPORT_TCL  = $(HUTIA_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(HUTIA_FLOW)/final_post.tcl
+export GDS_ALLOW_EMPTY       = fakeram.*

@@ -29,17 +29,40 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# A gated SRAM clock may hang below any clone of its clock gate
+# (icg_clone.tcl), since the clones share the gate's inputs.
+proc gate_roots {block net_name} {
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "cts_post.tcl: clock net $net_name is gone"
+  }
+  set roots [list $root]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "GCLK"} continue
+    set gate [[$iterm getInst] getName]
+    foreach inst [$block getInsts] {
+      if {[string first "${gate}_clone" [$inst getName]] == 0} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $roots
+}
+
 set taken {}
 dict for {name net_name} $sram_clocks {
   set sram [$block findInst $name]
-  set root [$block findNet $net_name]
-  if {$root eq "NULL"} {
-    error "cts_post.tcl: clock net $net_name of $name is gone"
+  # Distance counts from the SRAM's clock pin, on the macro's edge
+  set pin_box [[$sram findITerm clk] getBBox]
+  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set leaves {}
+  foreach root [gate_roots $block $net_name] {
+    set leaves [dict merge $leaves [tree_leaves $root]]
   }
-  lassign [$sram getLocation] sram_x sram_y
   set best ""
   set best_distance 0
-  dict for {leaf flops} [tree_leaves $root] {
+  dict for {leaf flops} $leaves {
     if {[dict exists $taken $leaf]} continue
     foreach flop $flops {
       lassign [$flop getLocation] x y
@@ -70,4 +93,6 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_tns -min

@@ -17,3 +17,16 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts_pre.tcl: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# CLOCK GATE CLONES
+# Each clock gate with more than HUTIA_GATE_SINKS sinks is split into clones
+# near its sinks (icg_clone.tcl). The enables then drive several gates, so
+# the design is repaired for slew and load, and the clones legalized, before
+# the tree is built.
+source $::env(HUTIA_FLOW)/icg_clone.tcl
+hutia_flatten_gates
+hutia_clone_gates $::env(HUTIA_GATE_SINKS)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+detailed_placement

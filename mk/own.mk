@@ -9,7 +9,8 @@ OWN_FINAL   := $(wildcard $(OWN_RESULTS)/6_final.v)
 # Netlist for the X check and the power runs, and the stitched database for
 # the scan and threshold checks
 OWN_NETLIST ?= $(if $(OWN_FINAL),$(OWN_FINAL),$(OWN_RESULTS)/1_2_yosys.v)
-OWN_ODB     ?= $(OWN_RESULTS)/3_3_place_gp.odb
+OWN_FINAL_ODB := $(wildcard $(OWN_RESULTS)/6_final.odb)
+OWN_ODB     ?= $(if $(OWN_FINAL_ODB),$(OWN_FINAL_ODB),$(OWN_RESULTS)/3_3_place_gp.odb)
 OWN_CHAINS  ?= $(OWN_RESULTS)/scan_chains.txt
 OWN_SPEF    ?= $(wildcard $(OWN_RESULTS)/6_final.spef)
 
@@ -49,3 +50,31 @@ own-checks-fail:
 	! scripts/power_ratios --reports tests/cases/own_power_bad > $(OWN_FAIL)/power.log 2>&1
 	grep -F "has no power row for Macro" $(OWN_FAIL)/power.log
 	@echo "own-checks-fail: every check rejected its bad input"
+
+# Own checks of the final results, each under a key. A check that misses a
+# limit in one of its table rows counts as open only while its key stands in
+# signoff/pending; a crash or a missing input fails whatever is listed.
+OWN_KEYS := own_xprop_rtl own_xprop_netlist own_scan_shift own_slvt_share own_power_ratios
+own_xprop_rtl_cmd      = scripts/xprop_sim --work $(OWN_BUILD)/xprop_rtl
+own_xprop_netlist_cmd  = scripts/xprop_sim --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/xprop_netlist
+own_scan_shift_cmd     = scripts/scan_shift_sim --odb $(OWN_ODB) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan
+own_slvt_share_cmd     = scripts/vt_share $(OWN_ODB)
+own_power_ratios_cmd   = scripts/power_ratios --netlist $(OWN_NETLIST) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --work $(OWN_BUILD)/power
+
+.PHONY: own-signoff
+own-signoff:
+	@test -n "$(OWN_FINAL)" || { echo "own-signoff: no final netlist in $(OWN_RESULTS)"; exit 1; }
+	@test -n "$(OWN_FINAL_ODB)" || { echo "own-signoff: no final database in $(OWN_RESULTS)"; exit 1; }
+	@mkdir -p $(OWN_BUILD)
+	@failed=0; \
+	$(foreach k,$(OWN_KEYS),\
+	if $($(k)_cmd) > $(OWN_BUILD)/$(k).log 2>&1; then \
+		echo "$(k): PASS"; \
+	elif grep -vE '^[A-Z]+ FAIL$$' $(OWN_BUILD)/$(k).log | grep -qE 'FAIL$$|is above' \
+		&& grep -q "^$(k) " signoff/pending; then \
+		echo "$(k): OPEN, listed in signoff/pending"; \
+		grep -vE '^[A-Z]+ FAIL$$' $(OWN_BUILD)/$(k).log | grep -E 'FAIL$$|is above'; \
+	else \
+		echo "$(k): FAIL"; tail -n 20 $(OWN_BUILD)/$(k).log; failed=1; \
+	fi; ) \
+	test $$failed -eq 0

@@ -1,0 +1,210 @@
+# CLOCK GATE CLONING
+# Flat synthesis gives one clock gate to each enable, however many registers
+# it has. The tree builder then puts that gate near the root and buffers the
+# whole branch below it, so the gate's clock pin arrives several hundred ps
+# before the registers that launch its enable (cts-1: cache.unit_gate.icg
+# clocked at 175 ps against 654 ps at the flops, setup -230 ps at ENA).
+#
+# Here every gate with more than HUTIA_GATE_SINKS clock sinks is split into
+# clones, one for each compact group of sinks, placed at the group's centre.
+# Each clone copies every input connection of the gate (CLK, ENA, SE), so
+# each register sees the same gated clock function as before; only the
+# clock net below the gate is divided. Gates that feed other gates are split
+# after them, so a parent's groups are made of its children's clones.
+#
+# Sourced by cts_pre.tcl, before clock_tree_synthesis.
+
+proc hutia_gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc hutia_sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Recursive bisection along the longer side at the median, until each group
+# holds at most `limit` sinks. Deterministic: ties break on the sink's name.
+proc hutia_split_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -index 3 $points]
+  set sorted [lsort -integer -index $axis $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [hutia_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [hutia_split_groups [lrange $sorted $half end] $limit]]
+}
+
+# Depth of a gate below the clock root: the number of gates above it
+proc hutia_gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm GCLK] eq "NULL"} {
+      break
+    }
+    incr depth
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return $depth
+}
+
+# The net behind any buffers that drive it
+proc hutia_source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A gate clocked by another gate (the unit gate above the gates of its
+# registers) puts its registers one gate deeper in the tree than the rest.
+# Such a gate is moved to the parent's clock, with an AND of both enables:
+#   CLK & latch(en_p | SE) & latch(en_c | SE) = CLK & latch((en_p & en_c) | SE)
+# when both gates share the SE net, which is checked. Both latches are open
+# in the same low phase of CLK, so the gated clock is the same edge for edge.
+proc hutia_flatten_gates {} {
+  set block [ord::get_db_block]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  if {$and_master eq "NULL"} {
+    error "icg_clone.tcl: no AND2x2_ASAP7_75t_L"
+  }
+  set moved 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {[$inst findITerm GCLK] eq "NULL" || [$inst findITerm ENA] eq "NULL"} continue
+      set clk_net [[$inst findITerm CLK] getNet]
+      set parent ""
+      foreach iterm [$clk_net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq ""} continue
+      set se_child [hutia_source_net [[$inst findITerm SE] getNet]]
+      set se_parent [hutia_source_net [[$parent findITerm SE] getNet]]
+      if {$se_child ne $se_parent} {
+        error "icg_clone.tcl: [$inst getName] and [$parent getName] have different SE nets"
+      }
+      set name [$inst getName]
+      set and [odb::dbInst_create $block $and_master "${name}_enable"]
+      set merged [odb::dbNet_create $block "${name}_enable"]
+      set ena [$inst findITerm ENA]
+      [$and findITerm A] connect [$ena getNet]
+      [$and findITerm B] connect [[$parent findITerm ENA] getNet]
+      [$and findITerm Y] connect $merged
+      $ena disconnect
+      $ena connect $merged
+      set clk [$inst findITerm CLK]
+      $clk disconnect
+      $clk connect [[$parent findITerm CLK] getNet]
+      lassign [$inst getLocation] x y
+      $and setLocation $x $y
+      $and setPlacementStatus PLACED
+      incr moved
+      set changed 1
+    }
+  }
+  puts "icg_clone.tcl: $moved clock gates moved up to their parent's clock"
+}
+
+proc hutia_clone_gates {limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm ENA] ne "NULL"} {
+      lappend gates [list [hutia_gate_depth $inst] [$inst getName] $inst]
+    }
+  }
+  # Deepest first, then by name
+  set gates [lsort -index 1 $gates]
+  set gates [lsort -integer -decreasing -index 0 $gates]
+
+  set split 0
+  set clones 0
+  foreach entry $gates {
+    set gate [lindex $entry 2]
+    set name [$gate getName]
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks [hutia_gate_sinks $gclk]
+    if {[llength $sinks] <= $limit} continue
+
+    set points {}
+    foreach iterm $sinks {
+      lassign [hutia_sink_point $iterm] x y
+      lappend points [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set groups [hutia_split_groups $points $limit]
+
+    set master [$gate getMaster]
+    set index 0
+    foreach group $groups {
+      # The first group stays on the original gate and net
+      if {$index == 0} {
+        set target $gate
+        set net $gclk
+      } else {
+        set target [odb::dbInst_create $block $master "${name}_clone$index"]
+        if {$target eq "NULL"} {
+          error "icg_clone.tcl: cannot create a clone of $name"
+        }
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$target findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+        $net setSigType CLOCK
+        [$target findITerm GCLK] connect $net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      # Centre of the group
+      set sx 0
+      set sy 0
+      foreach point $group {
+        incr sx [lindex $point 1]
+        incr sy [lindex $point 2]
+      }
+      set n [llength $group]
+      set width [$master getWidth]
+      set height [$master getHeight]
+      $target setLocation [expr {$sx / $n - $width / 2}] [expr {$sy / $n - $height / 2}]
+      $target setPlacementStatus PLACED
+      incr index
+    }
+    incr split
+  }
+  puts "icg_clone.tcl: [llength $gates] clock gates, $split split into $clones more, at most $limit sinks each"
+}
