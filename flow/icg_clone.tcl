@@ -114,7 +114,7 @@ proc hutia_flatten_gates {} {
         error "icg_clone.tcl: [$inst getName] and [$parent getName] have different SE nets"
       }
       set name [$inst getName]
-      set and [odb::dbInst_create $block $and_master "${name}_enable"]
+      set and [odb::dbInst_create $block $and_master "${name}_enable_cell"]
       set merged [odb::dbNet_create $block "${name}_enable"]
       set ena [$inst findITerm ENA]
       [$and findITerm A] connect [$ena getNet]
