@@ -111,3 +111,15 @@ Not run or not checked
 - ASAP7 has no antenna rules, so the antenna figures will be zero whatever the routing.
 - The stage stamps in the run folder carry the settings as launched, with ``-balance_levels`` and ``-max_iterations`` still in them, so a new ``make`` reruns the tree.
 - The signoff command was not run.
+
+Run route-2: the stages after global route
+------------------------------------------
+
+``route-2`` took the tree database of ``route-1`` through global routing without any repair (``SKIP_INCREMENTAL_REPAIR = 1``) and into detailed routing, on six threads, to see the later stages' time and memory before a real run reached them. Global routing, mostly pin access, took 20.7 minutes (708,906 um of wire, no overflow). The first pass of detailed routing had reached half of the design after 31 minutes, with 6,022 violations and 23.4 GB of memory:
+
+::
+
+    Completing 50% with 6022 violations.
+    elapsed time = 00:30:39, memory = 23384.68 (MB).
+
+It was stopped there, because the run ``final-1`` was about to start its own detailed routing and the machine has 47 GB. Its timing came from the tree of ``route-1``, so it had nothing to decide beyond time and memory: detailed routing needs about an hour a pass at this size and cannot run twice at once here.

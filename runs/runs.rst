@@ -62,4 +62,41 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - 56% utilization after the tree (19,548 um2)
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` in *Repair effort at global route*.
+   * - ``route-2``
+     - 5e48cf3, 590fe22 with the hooks of ``route-1``
+     - detailed route, stopped in its first pass
+     - -230 after the tree (database of ``route-1``)
+     - -10.9 after the tree
+     - -138 after the tree
+     - 0
+     - 6,022 at half of the first pass
+     - as ``route-1``
+   * - ``cts-try-a`` to ``cts-try-f``
+     - 5e48cf3, trial scripts on the tree hook of 59e75b7
+     - clock tree, before repair
+     - -316 (stock) to -124
+     - -53.9 to -19.5
+     - -159 to -97 (SS and FF together)
+     - not routed
+     - not routed
+     - as ``place-1``
+   * - ``final-1``
+     - 5e48cf3, 59e75b7
+     - detailed route, stopped in its second pass
+     - -28.6 after the tree, -46.3 after global route
+     - -0.55 after the tree, -0.60 after global route
+     - +9.7 after the tree and after global route (SS and FF together)
+     - 0
+     - 32,367 after the first pass
+     - 20,619 um2 (59.1%), 107,297 instances after global route
+   * - ``final-2``
+     - 5e48cf3, 2d14814
+     - FINAL2_STAGE
+     - FINAL2_WNS
+     - FINAL2_TNS
+     - FINAL2_HOLD
+     - FINAL2_OVERFLOW
+     - FINAL2_DRC
+     - FINAL2_AREA
+
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*.

@@ -1,8 +1,19 @@
-# openroad -gui -exit with QT_QPA_PLATFORM=offscreen; PICTURE_ODB and PICTURE_PNG name the files
+# openroad -gui -exit with QT_QPA_PLATFORM=offscreen; PICTURE_ODB and PICTURE_PNG name the files.
+# With PICTURE_HEATMAP=placement, the placement density is drawn over the
+# cells in bins of 10 x 10 um.
 read_db $::env(PICTURE_ODB)
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+  if {$::env(PICTURE_HEATMAP) ne "placement"} {
+    error "layout_picture.tcl: unknown PICTURE_HEATMAP '$::env(PICTURE_HEATMAP)'"
+  }
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 10
+  gui::set_heatmap Placement GridY 10
+  gui::set_heatmap Placement rebuild
+}
 gui::fit
 
 set die [[ord::get_db_block] getDieArea]

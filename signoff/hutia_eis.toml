@@ -1,5 +1,8 @@
 include = "signoff/hutia_eis.limits.toml"
 design = "design.json"
+# About 100,000 cells after the tree and hold repair: every tool gets three
+# times its default time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/hutia_eis/base/1_2_yosys.v"

@@ -4,23 +4,28 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 
 ![Placed hutia_eis](runs/placed.png)
 
-The design is **not signed off**: it has been taken through global and detailed placement, and the clock tree, routing and the whole sign-off run are still open. The picture is the global placement of run `place-1` (RTL of commit 5e48cf3, flow of 590fe22), drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run.
+The design is **not signed off**. It has been taken through placement, the clock tree and global routing (run `final-1`, RTL of commit 5e48cf3, flow of 59e75b7), and its detailed routing did not converge: 32,367 violations after the first pass, mostly on M2 in crowded bins, so it was stopped. There is no routed database, GDS or hand-off view yet, and no whole `signoff run`. The picture is the global placement of run `place-1`, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+
+The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze): the placed area of 18,824 um2 at 54% utilization in a 2:1 rectangle gives the 264.0 x 132.0 um core outline.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | global placement: WNS -31 ps, TNS -0.50 ns; the first clock tree run missed by 232 ps at a unit clock gate | `place-1`, `cts-1` |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | flow's own report, SS and FF together: WNS -28.6 ps, TNS -0.55 ns after the tree; -46.3 ps, -0.60 ns after global route | `final-1` (RTL 5e48cf3, flow 59e75b7) |
+| hold | met at FF | +9.7 ps after the tree and after global route (10 ps margin, both corners), with 11,564 hold buffers | `final-1` |
 | 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL, commit 4707937 |
 | throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL, commit 4707937 |
-| standard cells | about 50,000 (estimate) | 87,923 after synthesis | `place-1` (RTL 5e48cf3) |
-| utilization | 54% | 54.0% of a 264.06 x 132.03 um core | `place-1` |
-| SLVT share | at most 35% of cells | 4.3% of placed cells | `scripts/vt_share` on `place-1` |
-| idle power | at most 15% of the 4K120 load | 5.9% (synthesized netlist of 5e48cf3, TT, no parasitics) | `scripts/power_ratios` |
-| 1080p60 power | at most 30% of the 4K120 load | 17.6% (synthesized netlist of 5e48cf3, TT, no parasitics) | `scripts/power_ratios` |
-| static IR drop | at most 2% per rail | not run yet | |
-| global route | no overflow | 0 overflow; setup -238 ps and hold -88 ps at FF during repair | `route-1` |
-| DRC, LVS, hold at FF | clean | not run yet | |
+| standard cells | about 50,000 (estimate) | 87,923 after synthesis; 102,862 after global route (taps and macros not counted) | `place-1`, `final-1` |
+| utilization | 54% | 54.0% of a 264.06 x 132.03 um core after placement; 59.1% after global route | `place-1`, `final-1` |
+| die | | 268.38 x 136.35 um | `place-1` |
+| SLVT share | at most 35% of cells | 6.43% of cells on the global-route database | `scripts/vt_share` on `final-1` |
+| idle power | at most 15% of the 4K120 load | IDLE_POWER | `scripts/power_ratios` |
+| 1080p60 power | at most 30% of the 4K120 load | PREVIEW_POWER | `scripts/power_ratios` |
+| global route | no overflow | 0 overflow on every layer, 717,546 um | `final-1` |
+| detailed route, DRC, LVS, antennas | clean | not reached: detailed routing stopped with 32,367 violations after its first pass | `final-1` |
+| static IR drop | at most 2% per rail | not run yet (needs the routed database) | |
+| constraints on the tree database | `signoff run --early` | PASS: placement (taps), exceptions, sdc, constrained | `final-1` global-route database |
 
 ## Tools
 
@@ -30,9 +35,9 @@ The project needs the `signoff` command, which is the sign-off of this block: on
 
     make ci
 
-CI (`.ci/run`) calls it on a clean checkout. It took 47 minutes on this machine at 8 threads for the flow beside 6 for the function checks, more than the 20 minutes aimed at, mostly global placement (21 minutes). It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
+CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 32 minutes on this machine at commit e9cd2b2 (8 threads for the flow beside 6 for the function checks), more than the 20 minutes aimed at, mostly global placement. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
 
-Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow), `make -f mk/own.mk own-checks` (the project's own checks listed below).
+Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). `make signoff` has not yet run to its end: the flow stops in detailed routing (run `final-1`).
 
 ## Own checks
 
@@ -43,6 +48,8 @@ These cover what `signoff` does not measure, each seen to fail on a kept bad inp
 - `scripts/vt_share`: the SLVT share of cells.
 - `scripts/power_ratios`: idle and 1080p60 power against the 4K120 load.
 - `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains and routing layers.
+
+`make own-signoff` runs the first four on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share` and `own_power_ratios`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database.
 
 The block is flat, so flat timing across a hierarchy has nothing to add.
 
