@@ -76,4 +76,21 @@ The enable AND gates that the flattening adds were named after their output nets
 Own checks on the global-route netlist
 --------------------------------------
 
-With no final netlist, the own checks ran on the netlist written from the global-route database (tree and repairs in, no parasitics): ``scan_shift_sim`` PASS (16 of 16 chains), ``xprop_sim`` PASS, ``vt_share`` 6.43% SLVT (6,614 of 102,862 cells) PASS. ``power_ratios``: POWER_TEXT
+With no final netlist, the own checks ran on the netlist written from the global-route database (tree and repairs in, no parasitics): ``scan_shift_sim`` PASS (16 of 16 chains), ``xprop_sim`` PASS, ``vt_share`` 6.43% SLVT (6,614 of 102,862 cells) PASS. ``power_ratios`` (zero-delay activity of the three bench runs, TT, no parasitics) fails both ratios, which it met on the synthesized netlist (5.9% and 17.6%):
+
+::
+
+    window        from (ns)    to (ns)  std cells (mW)  macros (mW)  annotated
+    idle_base          2464       7456           3.468        1.031     100.0%
+    1080p60            4366      35230           4.632        3.148     100.0%
+    4k120               916      22709          18.334       22.582     100.0%
+    4K120 duty 1244.2/1762 = 0.706, 4K120 load 13.966 mW
+    idle / 4K120         24.8%     15%  FAIL
+    1080p60 / 4K120      33.2%     30%  FAIL
+
+At idle, 3.06 of the 4.50 mW is the clock group: the tree from the root to the clock gates, and the gates' own clock pins, toggle every cycle whatever the enables. Flattening moved the 205 register gates of the cache and the coordinate generator from behind their unit gates to the free clock, and cloning raised the gates from 318 to 781, so the ungated part of the tree now reaches every gate. This is listed in signoff/pending (``own_power_ratios``). The fix has to keep the idle units' trunks gated: leave the unit gates in front of their register gates (no flattening) and balance the second level in the tree instead, or clone less. That trade against the setup and hold figures of *Clock gates in the tree* has not been run.
+
+Sign-off checks on the global-route database
+--------------------------------------------
+
+With no final database, some of sign-off's logic checks were run on a copy of the global-route database with the instance names mended (``--only``, so no sign-off): ``equiv`` PASS (6 items; the final netlist with flattened and cloned gates proved equal to the synthesized one with ``scan_en`` and ``test_mode`` at 0), ``gatesim`` PASS (24 items, 540 s), ``crossings`` PASS, and ``structure`` FAIL on 29 constant outputs and 13 unread inputs that the specification makes so (low address bits, ARLEN, ARCACHE, ARPROT, the unused top byte of the stream and read data, APB address bits 1:0 and PPROT). Those are now listed under ``[[allow]]`` with their reasons, and ``structure`` then passed (7 items). ``signoff run --early`` on the same database passed placement (taps), exceptions, sdc and constrained.

@@ -50,3 +50,23 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers in scan shift, where the resets are held inactive"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arcache", "m_axi_arprot"]
+reason = "the interface specification (Ports): reads are 64-byte aligned bursts of four beats (ARLEN 3), ARCACHE 4'b0011 and ARPROT 3'b000"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "the design plan (Formats, Frames in DRAM and on the stream) and the interface specification (Ports): twelve 10-bit samples fill bits 119 to 0 of a beat, and bits 127 to 120 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[120]", "m_axi_rdata[121]", "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]"]
+reason = "source frames are packed as the output is, twelve 10-bit samples in bits 119 to 0 of each 16-byte word (design plan, Formats, Frames in DRAM and on the stream), so bits 127 to 120 carry no sample"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the interface specification (Ports): registers are 32-bit words, so address bits 1:0 are ignored, and the protection attributes are ignored"

@@ -20,8 +20,8 @@ The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design 
 | utilization | 54% | 54.0% of a 264.06 x 132.03 um core after placement; 59.1% after global route | `place-1`, `final-1` |
 | die | | 268.38 x 136.35 um | `place-1` |
 | SLVT share | at most 35% of cells | 6.43% of cells on the global-route database | `scripts/vt_share` on `final-1` |
-| idle power | at most 15% of the 4K120 load | IDLE_POWER | `scripts/power_ratios` |
-| 1080p60 power | at most 30% of the 4K120 load | PREVIEW_POWER | `scripts/power_ratios` |
+| idle power | at most 15% of the 4K120 load | 24.8% on the global-route netlist (TT, no parasitics), pending; 5.9% on the synthesized netlist, before the tree | `scripts/power_ratios` on `final-1` and on 5e48cf3 |
+| 1080p60 power | at most 30% of the 4K120 load | 33.2% on the global-route netlist, pending; 17.6% on the synthesized netlist | `scripts/power_ratios` on `final-1` and on 5e48cf3 |
 | global route | no overflow | 0 overflow on every layer, 717,546 um | `final-1` |
 | detailed route, DRC, LVS, antennas | clean | not reached: detailed routing stopped with 32,367 violations after its first pass | `final-1` |
 | static IR drop | at most 2% per rail | not run yet (needs the routed database) | |
