@@ -1,7 +1,7 @@
 First pass to GDS
 =================
 
-Run ``final-1`` was meant to take the detailed-placed database of ``place-1`` (RTL 5e48cf3, the content that the clean-checkout CI run of b9a87c9 reproduced) through the clock tree, global and detailed routing, fill, the final report and the GDS with the flow of commit 59e75b7 on eight threads, with ``make flow``. It reached detailed routing and was stopped there: the router's first pass ended with 32,367 violations after 83 minutes, and its second pass went at 10% in 14 minutes. There is no routed database, GDS, final netlist or view from it, and no whole sign-off run. Synthesis and placement were not run again: their stage keys hash the content of their inputs, which had not changed, and the stamps were renamed to the keys of the new key formula by hand. The final hook came from commit d9147d8 (see *Names* below).
+Run ``final-1`` was meant to take the detailed-placed database of ``place-1`` (RTL 5e48cf3, the content that the clean-checkout CI run of b9a87c9 reproduced) through the clock tree, global and detailed routing, fill, the final report and the GDS with the flow of commit 59e75b7 on eight threads, with ``make flow``. It reached detailed routing and was stopped there: the router's first pass ended with 32,367 violations after 83 minutes, and its second pass went at 10% in 14 minutes. There is no routed database, GDS, final netlist or view from it, and no whole sign-off run. Synthesis and placement were not run again: their stage keys hash the content of their inputs, which had not changed, and the stamps were renamed to the keys of the new key formula by hand.
 
 Clock tree
 ----------
@@ -71,7 +71,7 @@ The enable AND gates that the flattening adds were named after their output nets
 
     error: 'cache.decode_gate.icg_enable' has already been declared in this scope.
 
-``icg_clone.tcl`` now names them ``<gate>_enable_cell`` (d9147d8), and ``final_pre.tcl`` renames any instance that has a net's name the same way before the final database is written. This run's tree was built before the fix, so its final hook renamed the 205 gates; a run from a clean checkout names them so from the start and the hook finds nothing. With the names mended, ``scripts/scan_shift_sim`` shifted all 16 chains of the global-route netlist (1,066 to 1,268 flops each), and ``scripts/xprop_sim`` passed on it.
+``icg_clone.tcl`` now names them ``<gate>_enable_cell`` (d9147d8), and ``final_pre.tcl`` renames any instance that has a net's name the same way before the final database is written. This run's tree was built before the fix and never reached the final stage; the copies of its global-route database that the checks below read were renamed by ``final_pre.tcl``'s loop. A run from a clean checkout names the gates so from the start, and the loop finds nothing. With the names mended, ``scripts/scan_shift_sim`` shifted all 16 chains of the global-route netlist (1,066 to 1,268 flops each), and ``scripts/xprop_sim`` passed on it.
 
 Own checks on the global-route netlist
 --------------------------------------
@@ -93,4 +93,44 @@ At idle, 3.06 of the 4.50 mW is the clock group: the tree from the root to the c
 Sign-off checks on the global-route database
 --------------------------------------------
 
-With no final database, some of sign-off's logic checks were run on a copy of the global-route database with the instance names mended (``--only``, so no sign-off): ``equiv`` PASS (6 items; the final netlist with flattened and cloned gates proved equal to the synthesized one with ``scan_en`` and ``test_mode`` at 0), ``gatesim`` PASS (24 items, 540 s), ``crossings`` PASS, and ``structure`` FAIL on 29 constant outputs and 13 unread inputs that the specification makes so (low address bits, ARLEN, ARCACHE, ARPROT, the unused top byte of the stream and read data, APB address bits 1:0 and PPROT). Those are now listed under ``[[allow]]`` with their reasons, and ``structure`` then passed (7 items). ``signoff run --early`` on the same database passed placement (taps), exceptions, sdc and constrained.
+With no final database, some of sign-off's logic checks were run on a copy of the global-route database with the instance names mended (``--only``, so no sign-off): ``equiv`` PASS (6 items; the final netlist with flattened and cloned gates proved equal to the synthesized one with ``scan_en`` and ``test_mode`` at 0), ``gatesim`` PASS (24 items, 540 s), ``crossings`` PASS, and ``structure`` FAIL on 29 constant outputs and 13 unread inputs that the specification makes so (low address bits, ARLEN, ARCACHE, ARPROT, the unused top byte of the stream and read data, APB address bits 1:0 and PPROT). Those are now listed under ``[[allow]]`` with their reasons, and ``structure`` then passed (7 items). ``size`` passed (87,915 cells in the synthesized netlist). ``rtl`` failed:
+
+::
+
+    FAIL  rtl          5 of 6 items passed, 709 s
+            fail registers: 584 of 16254 registers' next states differ from the RTL: cache.gather.lane[0].tap[2].word[0], ...
+            note: 1696 registers of the RTL have no partner: cache.gather.read_bank[22], cache.gather.read_bank[7], coord.lane[0].interpolator.partial_sum_v[3], ...
+            note: 1680 registers of the final netlist have no partner: pose.history[0][1000], pose.history[0][1001], ...
+            note: every difference comes through those registers
+
+The differences all come through registers whose names synthesis changed (the pose history array, read bank and partial-sum registers), not through the tree or the gate changes; those names have to be kept in synthesis or listed under ``[[retimed]]``. Not done yet. ``signoff run --early`` on the same database passed placement (taps), exceptions, sdc and constrained.
+
+Run final-2
+-----------
+
+``final-2`` is ``final-1`` with the two changes of commit 2d14814, from the same placement, on eight threads.
+
+After the tree, hold repair with the HB delay cells freed used 8,244 cells (8,181 of them HB cells) where ``final-1`` used 10,964 buffers, for about the same area (840 um2). It stopped 4.8 ps short at one shift input:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -28.87
+    tns max -701.24
+    worst slack min -4.84
+    tns min -4.84
+
+Global routing with 50% of M2 and 40% of M3 reserved found no overflow and moved wires up: M2 demand fell from 274,872 to 215,527, M3 from 356,928 to 317,930, while M4 rose from 165,809 to 206,798 and M5 from 75,237 to 114,111 (713,773 um of wire in all). After repair at global route setup read -32.2 ps and -0.39 ns (``final-1``: -46.3 ps, -0.60 ns), and hold +10.0 ps with 397 more hold buffers. 104,357 instances, 20,642 um2 (59.2%). The stage took 31.7 minutes.
+
+Detailed routing (eight threads) went faster and with fewer violations than in ``final-1``, but not by enough to converge:
+
+::
+
+    final-2:  Completing 30% with 5073 violations.   elapsed time = 00:08:38
+              Completing 50% with 5073 violations.   elapsed time = 00:17:46
+              Completing 60% with 9484 violations.   elapsed time = 00:27:12
+    final-1:  Completing 30% with 6293 violations.   elapsed time = 00:10:53
+              Completing 50% with 6293 violations.
+              Completing 60% with 12145 violations.  elapsed time = 00:32:03
+
+About a fifth fewer violations at the same point of the first pass. The run was stopped at 60% of that pass, at the end of the working session, so it decided only this: reserving M2 and M3 at global route helps, and the crowding of the placement is still the main cause. The next run places again with a lower density in the SRAM channels and the west half, and judges the first detailed-route pass against these counts.

@@ -91,12 +91,12 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 20,619 um2 (59.1%), 107,297 instances after global route
    * - ``final-2``
      - 5e48cf3, 2d14814
-     - FINAL2_STAGE
-     - FINAL2_WNS
-     - FINAL2_TNS
-     - FINAL2_HOLD
-     - FINAL2_OVERFLOW
-     - FINAL2_DRC
-     - FINAL2_AREA
+     - detailed route, stopped at 60% of its first pass
+     - -28.9 after the tree, -32.2 after global route
+     - -0.70 after the tree, -0.39 after global route
+     - -4.8 after the tree, +10.0 after global route (SS and FF together)
+     - 0
+     - 9,484 at 60% of the first pass (``final-1``: 12,145)
+     - 20,642 um2 (59.2%), 104,357 instances after global route
 
 Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*.

@@ -4,7 +4,7 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 
 ![Placed hutia_eis](runs/placed.png)
 
-The design is **not signed off**. It has been taken through placement, the clock tree and global routing (run `final-1`, RTL of commit 5e48cf3, flow of 59e75b7), and its detailed routing did not converge: 32,367 violations after the first pass, mostly on M2 in crowded bins, so it was stopped. There is no routed database, GDS or hand-off view yet, and no whole `signoff run`. The picture is the global placement of run `place-1`, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+The design is **not signed off**. It has been taken through placement, the clock tree and global routing (run `final-1`, RTL of commit 5e48cf3, flow of 59e75b7), and its detailed routing did not converge: 32,367 violations after the first pass, mostly on M2 in crowded bins, so it was stopped; run `final-2` (flow 2d14814) cut the count by about a fifth and was stopped in its first pass. There is no routed database, GDS or hand-off view yet, and no whole `signoff run`. The picture is the global placement of run `place-1`, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
 
 The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze): the placed area of 18,824 um2 at 54% utilization in a 2:1 rectangle gives the 264.0 x 132.0 um core outline.
 
@@ -12,7 +12,7 @@ The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | flow's own report, SS and FF together: WNS -28.6 ps, TNS -0.55 ns after the tree; -46.3 ps, -0.60 ns after global route | `final-1` (RTL 5e48cf3, flow 59e75b7) |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | flow's own report, SS and FF together: WNS -28.6 ps, TNS -0.55 ns after the tree, -46.3 ps, -0.60 ns after global route (`final-1`); -32.2 ps, -0.39 ns after global route (`final-2`) | `final-1` (RTL 5e48cf3, flow 59e75b7), `final-2` (flow 2d14814) |
 | hold | met at FF | +9.7 ps after the tree and after global route (10 ps margin, both corners), with 11,564 hold buffers | `final-1` |
 | 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL, commit 4707937 |
 | throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL, commit 4707937 |
@@ -23,9 +23,10 @@ The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design 
 | idle power | at most 15% of the 4K120 load | 24.8% on the global-route netlist (TT, no parasitics), pending; 5.9% on the synthesized netlist, before the tree | `scripts/power_ratios` on `final-1` and on 5e48cf3 |
 | 1080p60 power | at most 30% of the 4K120 load | 33.2% on the global-route netlist, pending; 17.6% on the synthesized netlist | `scripts/power_ratios` on `final-1` and on 5e48cf3 |
 | global route | no overflow | 0 overflow on every layer, 717,546 um | `final-1` |
-| detailed route, DRC, LVS, antennas | clean | not reached: detailed routing stopped with 32,367 violations after its first pass | `final-1` |
+| detailed route, DRC, LVS, antennas | clean | not reached: detailed routing stopped with 32,367 violations after its first pass (`final-1`), and with 9,484 at 60% of it (`final-2`, against 12,145 for `final-1` there) | `final-1`, `final-2` |
 | static IR drop | at most 2% per rail | not run yet (needs the routed database) | |
 | constraints on the tree database | `signoff run --early` | PASS: placement (taps), exceptions, sdc, constrained | `final-1` global-route database |
+| logic of the tree netlist | `signoff run --only` on a copy of the global-route database | equiv, gatesim, crossings, size, structure PASS; rtl FAIL (584 registers through 1,696 whose names synthesis changed) | `final-1` global-route database |
 
 ## Tools
 
