@@ -133,4 +133,4 @@ Detailed routing (eight threads) went faster and with fewer violations than in `
               Completing 50% with 6293 violations.
               Completing 60% with 12145 violations.  elapsed time = 00:32:03
 
-About a fifth fewer violations at the same point of the first pass. The run was stopped at 60% of that pass, at the end of the working session, so it decided only this: reserving M2 and M3 at global route helps, and the crowding of the placement is still the main cause. The next run places again with a lower density in the SRAM channels and the west half, and judges the first detailed-route pass against these counts.
+About a fifth fewer violations at the same point of the first pass. The run was stopped at 60% of that pass, so it decided only this: reserving M2 and M3 at global route helps, and the crowding of the placement is still the main cause. The next run places again with a lower density in the SRAM channels and the west half, and judges the first detailed-route pass against these counts.
