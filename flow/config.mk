@@ -50,7 +50,15 @@ export TAPCELL_TCL        = $(HUTIA_FLOW)/tapcell.tcl
 export PDN_TCL            = $(HUTIA_FLOW)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.62
+# The cells fill about 46% of the area beside the SRAMs after placement. At a
+# density of 0.62 the placer left a quarter of that area empty and packed
+# 10 um bins to 88% once the tree and repairs were in (final-1), which the
+# detailed router did not clear. A lower density spreads the cells over the
+# whole core, and a site of padding on each side of every cell keeps the
+# pins of neighbouring cells apart on M1 and M2.
+export PLACE_DENSITY                      = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(HUTIA_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt

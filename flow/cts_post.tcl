@@ -1,84 +1,95 @@
 global sram_clocks
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# Each SRAM joins its own leaf net, below its clock root and through buffers
-# only, that clocks the flop nearest to its clock pin. One leaf each keeps
-# the 25 fF SRAM clock pins from piling up on one buffer.
-proc tree_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+# SRAM CLOCK GATES
+# Each SRAM gets a clone of its clock gate of its own beside its clock pin,
+# clocked from the tree net of the nearest clock gate. Its clock then arrives
+# one gate below the gates' clock pins, ahead of the registers behind the
+# leaf buffers. On register leaves (final-1) the SRAM clocks came 30 to 90 ps
+# after their flops, so every SRAM input needed the 50 ps hold time plus that
+# skew in delay cells, which crowded the channels between the banks. The SRAM
+# inputs come straight from registers and have most of the cycle to spare,
+# and the read path into the crossbar gains the same time.
+proc clock_root {net} {
+  while {1} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif {[$inst findITerm CLK] eq $iterm && [$inst findITerm GCLK] eq "NULL"} {
-        dict lappend leaves [$net getName] $inst
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return $leaves
 }
 
-# A gated SRAM clock may hang below any clone of its clock gate
-# (icg_clone.tcl), since the clones share the gate's inputs.
-proc gate_roots {block net_name} {
-  set root [$block findNet $net_name]
-  if {$root eq "NULL"} {
-    error "cts_post.tcl: clock net $net_name is gone"
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm ENA] ne "NULL"} {
+    lappend gates $inst
   }
-  set roots [list $root]
-  foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "GCLK"} continue
-    set gate [[$iterm getInst] getName]
-    foreach inst [$block getInsts] {
-      if {[string first "${gate}_clone" [$inst getName]] == 0} {
-        lappend roots [[$inst findITerm GCLK] getNet]
-      }
+}
+
+set index 0
+foreach name [lsort -dictionary [dict keys $sram_clocks]] {
+  set net [$block findNet [dict get $sram_clocks $name]]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
     }
   }
-  return $roots
-}
+  if {$gate eq "" || [$gate findITerm GCLK] eq "NULL"} {
+    error "cts_post.tcl: the clock of $name does not come from a clock gate"
+  }
+  set root [clock_root [[$gate findITerm CLK] getNet]]
 
-set taken {}
-dict for {name net_name} $sram_clocks {
+  # Beside the clock pin, outside the macro
   set sram [$block findInst $name]
-  # Distance counts from the SRAM's clock pin, on the macro's edge
   set pin_box [[$sram findITerm clk] getBBox]
-  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set leaves {}
-  foreach root [gate_roots $block $net_name] {
-    set leaves [dict merge $leaves [tree_leaves $root]]
+  set sram_box [$sram getBBox]
+  set master [$gate getMaster]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set y [expr {$pin_y - [$master getHeight] / 2}]
+  if {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x} {
+    set x [expr {[$sram_box xMin] - [$master getWidth] - [$block getDbUnitsPerMicron]}]
+  } else {
+    set x [expr {[$sram_box xMax] + [$block getDbUnitsPerMicron]}]
   }
-  set best ""
-  set best_distance 0
-  dict for {leaf flops} $leaves {
-    if {[dict exists $taken $leaf]} continue
-    foreach flop $flops {
-      lassign [$flop getLocation] x y
-      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+
+  # Tree net of the nearest gate on the same clock
+  set clock_net ""
+  set best 0
+  foreach other $gates {
+    set other_net [[$other findITerm CLK] getNet]
+    if {[clock_root $other_net] ne $root} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$clock_net eq "" || $distance < $best} {
+      set clock_net $other_net
+      set best $distance
     }
   }
-  if {$best eq ""} {
-    error "cts_post.tcl: no register leaf under $net_name for $name"
+
+  set clone [odb::dbInst_create $block $master "[$gate getName]_sram$index"]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
   }
-  dict set taken $best 1
-  [$sram findITerm clk] connect [$block findNet $best]
-  puts "cts_post.tcl: $name clocked from $best"
+  [$clone findITerm CLK] disconnect
+  [$clone findITerm CLK] connect $clock_net
+  set clone_net [odb::dbNet_create $block "[$net getName]_sram$index"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  [$sram findITerm clk] connect $clone_net
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  puts "cts_post.tcl: $name clocked by [$clone getName] from [$clock_net getName]"
+  incr index
 }
 
 # TIMING AFTER THE TREE

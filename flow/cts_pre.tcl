@@ -5,8 +5,8 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
-# before their flops. Their clock pins leave the net here and join a leaf of
-# the register tree in cts_post.tcl.
+# before their flops. Their clock pins leave the net here and get clock gates
+# of their own in cts_post.tcl.
 global sram_clocks
 set sram_clocks {}
 set block [ord::get_db_block]
@@ -26,7 +26,12 @@ puts "cts_pre.tcl: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 source $::env(HUTIA_FLOW)/icg_clone.tcl
 hutia_flatten_gates
 hutia_clone_gates $::env(HUTIA_GATE_SINKS)
+
+# REPAIR AND LEGALIZE
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
