@@ -3,13 +3,12 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK GATES
 # Each SRAM gets a clone of its clock gate of its own beside its clock pin,
-# clocked from the tree net of the nearest clock gate. Its clock then arrives
-# one gate below the gates' clock pins, ahead of the registers behind the
-# leaf buffers. On register leaves (final-1) the SRAM clocks came 30 to 90 ps
-# after their flops, so every SRAM input needed the 50 ps hold time plus that
-# skew in delay cells, which crowded the channels between the banks. The SRAM
-# inputs come straight from registers and have most of the cycle to spare,
-# and the read path into the crossbar gains the same time.
+# clocked from the tree net of the nearest clock gate, so that the SRAM sits
+# on the register tree one gate deep rather than on a leaf shared with flops.
+# The SRAM inputs come straight from registers, so their hold times want the
+# SRAM clock no later than the registers' clock. The nearest gate's tree net can have a distant buffer, and
+# final-3 still clocked the SRAMs 46 to 146 ps after their address registers
+# at FF.
 proc clock_root {net} {
   while {1} {
     set driver ""
