@@ -98,5 +98,23 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 0
      - 9,484 at 60% of the first pass (``final-1``: 12,145)
      - 20,642 um2 (59.2%), 104,357 instances after global route
+   * - ``final-3``
+     - 5e48cf3, ddb267a
+     - detailed route, first pass (see the record)
+     - -172.6 after detailed placement (ideal clocks), -63.3 after the tree, -57.6 after global route
+     - -6.82 after the tree, -1.02 after global route
+     - +6.1 after the tree, +9.7 after global route (SS and FF together)
+     - 0
+     - 24,003 after the first pass (``final-1``: 32,367)
+     - 54.1% after placement; 20,660 um2 (59.3%), 104,572 instances after global route
+   * - ``cts-v``
+     - 5e48cf3, ddb267a with a stronger SRAM gate clone on the nearest tree buffer
+     - clock tree, after repair
+     - -63.3
+     - -6.86
+     - +6.1 (7,691 hold cells, against 7,924)
+     - not routed
+     - not routed
+     - as ``final-3``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*.
