@@ -1,0 +1,36 @@
+Idle power trials
+=================
+
+The idle and 1080p60 power ratios failed on the global-route netlist of ``final-3`` (25.3% and 33.6%, limits 15% and 30%), where the synthesized netlist gave 5.9% and 17.6%. The clock gates that ``icg_clone.tcl`` leaves on the free clock are the suspect, so these trials built only the tree on the detailed placement of ``final-3`` (``cts_pre.tcl``, ``clock_tree_synthesis`` with the flow's arguments, SRAM clock pins back on their gate's net, no repair) and ran ``scripts/power_ratios`` on each netlist (zero-delay activity of the three bench runs, TT, no parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gates before the tree
+     - clock gates after cloning
+     - idle std cells (mW)
+     - idle / 4K120
+     - 1080p60 / 4K120
+   * - ``g32`` (the flow: flattened, clones of at most 32 sinks)
+     - 318
+     - 781
+     - 3.397
+     - 25.3%
+     - 33.7%
+   * - ``g128`` (flattened, clones of at most 128 sinks)
+     - 318
+     - 393
+     - 2.017
+     - 17.4%
+     - 26.6%
+   * - ``noflat32`` (not flattened, clones of at most 32 sinks)
+     - 318
+     - 803
+     - 2.111
+     - 16.3%
+     - 25.9%
+
+``g32`` gives the same ratios as the routed flow's global-route netlist (25.3%, 33.6%), so the hold and repair cells do not matter here and the trials stand for the flow. Halving the gates on the free clock saved 1.4 mW at idle, and keeping the unit gates in front of their register gates saved 1.3 mW. Neither alone meets 15%. Both together (unit gates kept, fewer clones) have not been tried, nor their cost in setup and hold, which *Clock gates in the tree* measured for the no-flattening case (``cts-try-c``: setup -124 ps and hold -159 ps before repair).
+
+The SRAMs' power in the 4K120 window read 11.9 mW in the trials and 22.6 mW on the flow's netlists, whose SRAM clocks come from the clones of ``cts_post.tcl`` or from register leaves. The ratios count standard cells only, so this does not change them, but the cause has not been found.
