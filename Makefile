@@ -90,7 +90,7 @@ PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
 DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
 CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl; $(call section,CLOCK TREE))
 GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
-ROUTE1_KEY := $(call key,$(GRT_KEY),)
+ROUTE1_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/route_first.tcl)
 ROUTE_KEY := $(call key,$(ROUTE1_KEY),cat flow/route_repair.tcl)
 FINAL_KEY := $(call key,$(ROUTE_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
@@ -148,18 +148,21 @@ $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing in two stages: the router's first two passes (iterations 0
-# and 1, about four hours on eight threads), then the later passes on their
-# database, so that a run stopped in the later passes restarts from there.
+# Detailed routing in two stages: the router's first rip-up-all pass (about
+# an hour and a half on eight threads), then its repair passes on that
+# database (flow/route_common.tcl says why the other two rip-up-all passes
+# are left out). The repair stage writes a checkpoint every 90 minutes and a
+# rerun with the same key starts from it; a new first pass drops it.
 $(STAMPS)/route1-$(ROUTE1_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 	$(call stage,route1 route final views)
-	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=1
-	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_first.odb
+	rm -f $(RESULTS)/5_2_route_ckpt.odb $(RESULTS)/5_2_route_ckpt.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_first.tcl RUN_LOG_NAME_STEM=5_2_route_first
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/route1-$(ROUTE1_KEY)
 	$(call stage,route final views)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+		HUTIA_ROUTE_KEY=$(ROUTE_KEY)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
