@@ -90,8 +90,7 @@ PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
 DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
 CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl; $(call section,CLOCK TREE))
 GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
-ROUTE1_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/route_first.tcl)
-ROUTE_KEY := $(call key,$(ROUTE1_KEY),cat flow/route_repair.tcl)
+ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl)
 FINAL_KEY := $(call key,$(ROUTE_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
 
@@ -105,7 +104,7 @@ endef
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@test -n "$(RTL)" || { echo "no RTL files"; exit 1; }
-	$(call stage,synth net floor place dp cts grt route1 route final views)
+	$(call stage,synth net floor place dp cts grt route final views)
 	$(ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 	touch $@
@@ -113,56 +112,46 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 # Netlist database with the SDC, then scan flops swapped in before any
 # later stage reads the SDC
 $(STAMPS)/net-$(NET_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
-	$(call stage,net floor place dp cts grt route1 route final views)
+	$(call stage,net floor place dp cts grt route final views)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
 	touch $@
 
 $(STAMPS)/floor-$(FLOOR_KEY): | $(STAMPS)/net-$(NET_KEY)
-	$(call stage,floor place dp cts grt route1 route final views)
+	$(call stage,floor place dp cts grt route final views)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floor-$(FLOOR_KEY)
-	$(call stage,place dp cts grt route1 route final views)
+	$(call stage,place dp cts grt route final views)
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(STAMPS)/dp-$(DP_KEY): | $(STAMPS)/place-$(PLACE_KEY)
-	$(call stage,dp cts grt route1 route final views)
+	$(call stage,dp cts grt route final views)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/dp-$(DP_KEY)
-	$(call stage,cts grt route1 route final views)
+	$(call stage,cts grt route final views)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
-	$(call stage,grt route1 route final views)
+	$(call stage,grt route final views)
 	$(ORFS) clean_route clean_finish
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing in two stages: the router's first rip-up-all pass (about
-# an hour and a half on eight threads), then its repair passes on that
-# database (flow/route_common.tcl says why the other two rip-up-all passes
-# are left out). The repair stage writes a checkpoint every 90 minutes and a
-# rerun with the same key starts from it; a new first pass drops it.
-$(STAMPS)/route1-$(ROUTE1_KEY): | $(STAMPS)/grt-$(GRT_KEY)
-	$(call stage,route1 route final views)
-	rm -f $(RESULTS)/5_2_route_ckpt.odb $(RESULTS)/5_2_route_ckpt.txt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_first.tcl RUN_LOG_NAME_STEM=5_2_route_first
-	touch $@
-
-$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/route1-$(ROUTE1_KEY)
+# Detailed routing (flow/detail_route.tcl says why two of the router's three
+# rip-up-all passes are left out), then fill
+$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 	$(call stage,route final views)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
-		HUTIA_ROUTE_KEY=$(ROUTE_KEY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -206,7 +195,7 @@ views: $(STAMPS)/views-$(VIEWS_KEY)
 # Stage stamps that the current sources call for
 flow-keys:
 	@echo synth-$(SYNTH_KEY) net-$(NET_KEY) floor-$(FLOOR_KEY) place-$(PLACE_KEY) dp-$(DP_KEY) \
-		cts-$(CTS_KEY) grt-$(GRT_KEY) route1-$(ROUTE1_KEY) route-$(ROUTE_KEY) final-$(FINAL_KEY) views-$(VIEWS_KEY)
+		cts-$(CTS_KEY) grt-$(GRT_KEY) route-$(ROUTE_KEY) final-$(FINAL_KEY) views-$(VIEWS_KEY)
 
 # Placement gate: timing constraints, macros and supplies, then the floorplan
 # and scan targets

@@ -1,4 +1,4 @@
-# Shared by route_first.tcl and route_repair.tcl.
+# Procedures of detail_route.tcl.
 #
 # The router's passes are run one at a time (detailed_route -single_step_dr
 # and drt::step_dr), with the router's own schedule of worker settings. The
@@ -9,10 +9,10 @@
 # (8) and marker cost (32).
 #
 # On this design each of the three rip-up-all passes at the head of the
-# schedule takes 1.5 to 2 hours on eight threads, and the stock run spends
-# over five hours before its first repair pass. The flow runs the first of
-# them (route_first.tcl) and then the repair passes from row 3 on
-# (route_repair.tcl), which rip up only the nets around violations.
+# schedule takes 1.5 to 2 hours on eight threads (about an hour on twelve),
+# and the stock run spends over five hours before its first repair pass.
+# The flow runs the first of them and then the repair passes from row 3 on,
+# which rip up only the nets around violations.
 
 set ::route_shape_cost 8
 set ::route_marker_cost 32
