@@ -188,7 +188,7 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 
 flow: $(STAMPS)/final-$(FINAL_KEY)
 	$(MAKE) --no-print-directory check-place
-	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/6_final.odb SKIP_UTILIZATION=1
 
 views: $(STAMPS)/views-$(VIEWS_KEY)
 
@@ -209,8 +209,9 @@ check-place:
 
 ODB ?= $(PLACED_ODB)
 CONFIG ?= flow/config.mk
+SKIP_UTILIZATION ?= 0
 check-floorplan:
-	CHECK_ODB=$(ODB) CHECK_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(ODB) CHECK_CONFIG=$(CONFIG) CHECK_SKIP_UTILIZATION=$(SKIP_UTILIZATION) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The floorplan check must reject a bad settings file and a damaged copy of
 # the placed database.

@@ -90,7 +90,12 @@ if {$unplaced} {
   fail "$unplaced instances are not placed"
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The target holds for the placed database, before the tree, hold repair and
+# fill add cells. On a later database (CHECK_SKIP_UTILIZATION=1) the figure
+# is printed and not judged.
+if {[info exists ::env(CHECK_SKIP_UTILIZATION)] && $::env(CHECK_SKIP_UTILIZATION) eq "1"} {
+  puts [format "check_floorplan: utilization %.1f%% (every instance, fill included) not judged: the %.0f%% target is for placement" $utilization $target_utilization]
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "utilization %.1f%%, target %.0f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
 }
 puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" $core_width $core_height $aspect $utilization]
