@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# Both clocks come from the tester at 10 ns with the same edges, so paths
-# between them are timed as synchronous in this mode.
+# Both clocks come from the tester at 10 ns with the same edges. Each scan
+# chain stays within one clock, so no shift path runs between them.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -53,3 +53,21 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+
+# CLOCK DOMAIN CROSSINGS
+# The crossings of the func mode, with the same bounds. No chain crosses
+# between clk and pclk, so in this mode a path between them ends on a D pin
+# that scan_en deselects or on a synchronizer's first stage. Timed as
+# synchronous, the held configuration into the core registers missed hold
+# by up to 110 ps at SS (536 endpoints) in run final-3.
+set sync_inputs [get_pins -of_objects [get_cells regs.*sync*.stage1*] -filter "name == D"]
+set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+
+set config_held [get_cells {regs.held_config* regs.held_start*} -filter "ref_name !~ ICG*"]
+set_max_delay 1000 -ignore_clock_latency -from $config_held -to [get_clocks clk]
+set_false_path -hold -from $config_held -to [get_clocks clk]
+
+set status_held [get_cells regs.status_held* -filter "ref_name !~ ICG*"]
+set_max_delay 1000 -ignore_clock_latency -from $status_held -to [get_clocks pclk]
+set_false_path -hold -from $status_held -to [get_clocks pclk]

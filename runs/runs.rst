@@ -99,14 +99,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 9,484 at 60% of the first pass (``final-1``: 12,145)
      - 20,642 um2 (59.2%), 104,357 instances after global route
    * - ``final-3``
-     - 5e48cf3, ddb267a
-     - detailed route, first pass (see the record)
-     - -172.6 after detailed placement (ideal clocks), -63.3 after the tree, -57.6 after global route
-     - -6.82 after the tree, -1.02 after global route
-     - +6.1 after the tree, +9.7 after global route (SS and FF together)
+     - 5e48cf3, ddb267a to global route; route and final stages of ee181ec and 0d3e6b0
+     - GDS and the whole sign-off run, on the router's first pass (see *Routing pass by pass*)
+     - -172.6 after detailed placement (ideal clocks), -63.3 after the tree, -57.6 after global route, -19.6 at sign-off (SS)
+     - -6.82 after the tree, -1.02 after global route, -0.165 at sign-off (SS)
+     - +6.1 after the tree, +9.7 after global route (SS and FF together), +0.5 at sign-off (FF, func mode)
      - 0
-     - 24,003 after the first pass (``final-1``: 32,367)
-     - 54.1% after placement; 20,660 um2 (59.3%), 104,572 instances after global route
+     - 24,003 after the first pass (``final-1``: 32,367); 12,427 markers and 1,313 shorts at sign-off
+     - 54.1% after placement; 20,660 um2 (59.3%), 104,572 instances after global route; 20,661 um2 after routing
    * - ``cts-v``
      - 5e48cf3, ddb267a with a stronger SRAM gate clone on the nearest tree buffer
      - clock tree, after repair
@@ -117,4 +117,4 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``final-3``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, the tree-only power trials in *Idle power trials*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials in *Idle power trials*.
