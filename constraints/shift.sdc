@@ -60,14 +60,21 @@ set_false_path -hold -from [get_ports presetn]
 # that scan_en deselects or on a synchronizer's first stage. Timed as
 # synchronous, the held configuration into the core registers missed hold
 # by up to 110 ps at SS (536 endpoints) in run final-3.
+
+# First stages of the hutia_sync instances, which take the request,
+# acknowledge and stop bits from the other domain
 set sync_inputs [get_pins -of_objects [get_cells regs.*sync*.stage1*] -filter "name == D"]
 set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
+# Held configuration, loaded on pclk as the request rises and stable until
+# the core has acknowledged its copy
 set config_held [get_cells {regs.held_config* regs.held_start*} -filter "ref_name !~ ICG*"]
 set_max_delay 1000 -ignore_clock_latency -from $config_held -to [get_clocks clk]
 set_false_path -hold -from $config_held -to [get_clocks clk]
 
+# Held status, loaded on clk as its request rises and stable until the APB
+# side has acknowledged its copy
 set status_held [get_cells regs.status_held* -filter "ref_name !~ ICG*"]
 set_max_delay 1000 -ignore_clock_latency -from $status_held -to [get_clocks pclk]
 set_false_path -hold -from $status_held -to [get_clocks pclk]
