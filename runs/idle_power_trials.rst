@@ -30,7 +30,13 @@ The idle and 1080p60 power ratios failed on the global-route netlist of ``final-
      - 2.111
      - 16.3%
      - 25.9%
+   * - ``noflat128`` (not flattened, clones of at most 128 sinks)
+     - 318
+     - 397
+     - 0.887
+     - 8.0%
+     - 18.4%
 
-``g32`` gives the same ratios as the routed flow's global-route netlist (25.3%, 33.6%), so the hold and repair cells do not matter here and the trials stand for the flow. Halving the gates on the free clock saved 1.4 mW at idle, and keeping the unit gates in front of their register gates saved 1.3 mW. Neither alone meets 15%. Both together (unit gates kept, fewer clones) have not been tried, nor their cost in setup and hold, which *Clock gates in the tree* measured for the no-flattening case (``cts-try-c``: setup -124 ps and hold -159 ps before repair).
+``g32`` gives the same ratios as the routed flow's global-route netlist (25.3%, 33.6%), so the hold and repair cells do not matter here and the trials stand for the flow. Halving the gates on the free clock saved 1.4 mW at idle, and keeping the unit gates in front of their register gates saved 1.3 mW. Neither alone meets 15%. Both together (``noflat128``, run later on the same placement with the same scripts and ``HUTIA_GATE_SINKS=128``) gave 0.887 mW at idle, 8.0% and 18.4%, inside both limits: keeping the unit gates stops the gated subtrees, and fewer clones leave less load on the free clock. Its cost in setup and hold has not been measured; *Clock gates in the tree* measured it for the no-flattening case alone (``cts-try-c``: setup -124 ps and hold -159 ps before repair). The flow still flattens and clones at 32.
 
 The SRAMs' power in the 4K120 window read 11.9 mW in the trials and 22.6 mW on the flow's netlists, whose SRAM clocks come from the clones of ``cts_post.tcl`` or from register leaves. The ratios count standard cells only, so this does not change them, but the cause has not been found.

@@ -20,8 +20,8 @@ The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design 
 | utilization | 54% | 54.1% of a 264.06 x 132.03 um core after placement; 59.3% on the final database (cells, taps and macros) | `final-3` |
 | die | | 268.38 x 136.35 um | `place-1` |
 | SLVT share | at most 35% of cells | 6.13% of cells on the final database | `scripts/vt_share` (`make own-signoff`) on `final-3` |
-| idle power | at most 15% of the 4K120 load | 24.5% on the final netlist with its SPEF (TT), pending; 25.3% on the global-route netlist; 5.9% on the synthesized netlist, before the tree | `scripts/power_ratios` (`make own-signoff`) on `final-3` and on 5e48cf3 |
-| 1080p60 power | at most 30% of the 4K120 load | 32.9% on the final netlist with its SPEF (TT), pending; 33.6% on the global-route netlist; 17.6% on the synthesized netlist | `scripts/power_ratios` on `final-3` and on 5e48cf3 |
+| idle power | at most 15% of the 4K120 load | 24.5% on the final netlist with its SPEF (TT), pending; 25.3% on the global-route netlist; 8.0% on a tree-only trial that keeps the unit gates and clones up to 128 sinks (`noflat128`, not in the flow); 5.9% on the synthesized netlist, before the tree | `scripts/power_ratios` (`make own-signoff`) on `final-3` and on 5e48cf3 |
+| 1080p60 power | at most 30% of the 4K120 load | 32.9% on the final netlist with its SPEF (TT), pending; 33.6% on the global-route netlist; 18.4% on the `noflat128` trial; 17.6% on the synthesized netlist | `scripts/power_ratios` on `final-3` and on 5e48cf3 |
 | global route | no overflow | 0 overflow on every layer, 765,679 um | `final-3` |
 | detailed route, DRC, LVS, antennas | clean | not met: the route stopped after the router's first pass (24,003 violations by the router, 12,427 markers and 1,313 shorts by sign-off); DRC 198 judged markers in 12 rules on 76 of 378 windows; LVS fails on the shorts; antennas not applicable (the kit has no antenna rules) | `signoff run` on `final-3` |
 | static IR drop | at most 2% per rail | VSS 2.45% (17.1 mV), pending; VDD within 2% | `signoff run` on `final-3` |
