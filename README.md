@@ -36,7 +36,7 @@ The project needs the `signoff` command, which is the sign-off of this block: on
 
     make ci
 
-CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 32 minutes on this machine at commit e9cd2b2 (8 threads for the flow beside 6 for the function checks), more than the 20 minutes aimed at, mostly global placement. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
+CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 38 minutes on this machine at commit 971fb59 (8 threads for the flow beside 6 for the function checks), more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
 
 Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). `make signoff` has not yet run to its end in one go. For run `final-3` its parts ran one by one: `make flow` stopped in the router's first repair pass and the final stage ran on the first pass's database (*Routing pass by pass* says how), then `make views`, the whole `signoff run --record` (`runs/signoff.csv`) and `make own-signoff` (xprop, scan shift and SLVT share PASS; power ratios open).
 
