@@ -117,4 +117,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``final-3``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials in *Idle power trials*.
+   * - ``cts-nf128``
+     - 5e48cf3, 1292804 with the tree hook of the ``noflat`` trials and clones of at most 128 sinks
+     - clock tree, in hold repair
+     - -259.1 before repair, -58.9 after setup repair
+     - -54.3 before repair, -1.70 after setup repair
+     - -217 before hold repair (9,523 endpoints); not ended
+     - not routed
+     - not routed
+     - as ``final-3``
+
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*.
