@@ -6,7 +6,7 @@ Run ``final-3`` (RTL 5e48cf3, flow ddb267a up to global routing) taken through d
 Why the router's schedule was cut
 ---------------------------------
 
-The router's stock schedule (OpenROAD ``FlexDR.cpp``, function ``strategy()``) starts with three rip-up-all passes (rows 0 to 2) and only then repairs around violations (rows 3 to 64). On this design each rip-up-all pass took 91 minutes (row 0) and about two hours (row 1, stopped at 30%) on eight threads in ``final-3``'s earlier route attempts, so the stock run spent more than five hours before its first repair pass, and no session could finish it.
+The router's stock schedule (OpenROAD ``FlexDR.cpp``, function ``strategy()``) starts with three rip-up-all passes (rows 0 to 2) and only then repairs around violations (rows 3 to 64). On this design each rip-up-all pass took 91 minutes (row 0) and about two hours (row 1, stopped at 30%) on eight threads in ``final-3``'s earlier route attempts, so the stock run spent more than five hours before its first repair pass.
 
 ``flow/route_common.tcl`` now holds the schedule's rows, and ``flow/detail_route.tcl`` runs row 0 and then rows 3 to 64 one at a time (``detailed_route -single_step_dr``, ``drt::step_dr``) in one session, until no violation is left. Rows 1 and 2 are left out.
 
@@ -38,7 +38,7 @@ The router's report of the first pass (``5_route_drc_first.rpt``, read by a scra
 Repair passes
 -------------
 
-Row 3, the first repair row (rip-up only around violations, 8 maze iterations), reached 10% in 9.8 minutes with 24,003 violations still open, so the pass alone would have taken about 100 minutes, slower than the rip-up-all pass, because nearly every worker holds violations. The run was stopped there: the session could not finish the repair passes, and a stopped one-session run leaves no database.
+Row 3, the first repair row (rip-up only around violations, 8 maze iterations), reached 10% in 9.8 minutes with 24,003 violations still open, so the pass alone would have taken about 100 minutes, slower than the rip-up-all pass, because nearly every worker holds violations. The run was stopped there, since the repair passes could not end in the time the run had, and a router process that is stopped leaves no database.
 
 Final stage on the first pass
 -----------------------------

@@ -4,7 +4,7 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 
 ![Signal and clock wires of hutia_eis, run final-3](runs/final3_routed.png)
 
-The design is **not signed off**. Run `final-3` (RTL of commit 5e48cf3, flow of ddb267a to global routing, route and final stages of ee181ec and 0d3e6b0) went from synthesis to GDS and through the whole `signoff run` in both modes: `SIGNOFF FAIL`, 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical failed, each item listed in `signoff/pending`. Detailed routing stopped after the router's first pass, so the GDS carries its violations (12,427 markers by the sign-off checker, 1,313 shorts): the first repair pass ran at about 100 minutes a pass and did not fit a session (*Routing pass by pass* in `runs/`). Setup misses by 19.6 ps at SS on 35 endpoints, hold is met in func mode (+0.5 ps at FF), and static drop on VSS is 2.45%. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+The design is **not signed off**. Run `final-3` (RTL of commit 5e48cf3, flow of ddb267a to global routing, route and final stages of ee181ec and 0d3e6b0) went from synthesis to GDS and through the whole `signoff run` in both modes: `SIGNOFF FAIL`, 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical failed, each item listed in `signoff/pending`. Detailed routing stopped after the router's first pass, so the GDS carries its violations (12,427 markers by the sign-off checker, 1,313 shorts): the first repair pass ran at about 100 minutes a pass and was stopped, since the repair passes could not end in the time the run had (*Routing pass by pass* in `runs/`). Setup misses by 19.6 ps at SS on 35 endpoints, hold is met in func mode (+0.5 ps at FF), and static drop on VSS is 2.45%. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
 
 The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze): the placed area of 18,824 um2 at 54% utilization in a 2:1 rectangle gives the 264.0 x 132.0 um core outline.
 
