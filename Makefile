@@ -90,7 +90,8 @@ PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
 DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
 CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl; $(call section,CLOCK TREE))
 GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
-ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl)
+ROUTE_ROWS ?=
+ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl; echo "rows $(ROUTE_ROWS)")
 FINAL_KEY := $(call key,$(ROUTE_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
 
@@ -147,8 +148,8 @@ $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing (flow/detail_route.tcl says why two of the router's three
-# rip-up-all passes are left out), then fill
+# Detailed routing, pass by pass (flow/detail_route.tcl; ROUTE_ROWS lists the
+# router's schedule rows to run, every row when empty), then fill
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 	$(call stage,route final views)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route

@@ -1,8 +1,11 @@
-# Detailed routing: the router's first rip-up-all pass (row 0 of its
-# schedule, see route_common.tcl), then its repair passes from row 3 on in
-# the same session, until no violation is left or the schedule ends; then
-# antenna repair as the stock flow does it. ROUTE_LAST_ROW (default 64, the
-# schedule's end) stops the passes earlier; the violations then left are
+# Detailed routing: the router's schedule (route_common.tcl) pass by pass in
+# one session, until no violation is left or the list of passes ends; then
+# antenna repair as the stock flow does it, when the passes left no
+# violation.
+#
+# ROUTE_ROWS lists the schedule rows to run, in order (default: every row,
+# 0 to 64, which is the router's stock run). The Makefile puts the list in
+# the route stage's key. Violations left after the last listed row are
 # reported and stay in the database.
 #
 # All passes run in one session. A database written after the first pass
@@ -19,34 +22,53 @@ if { ![grt::have_routes] } {
 set_propagated_clock [all_clocks]
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set last [expr {[route_schedule_length] - 1}]
-if {[info exists ::env(ROUTE_LAST_ROW)] && $::env(ROUTE_LAST_ROW) ne ""} {
-  set last $::env(ROUTE_LAST_ROW)
-  puts "detail_route: passes end at row $last (ROUTE_LAST_ROW)"
+set rows {}
+for {set i 0} {$i < [route_schedule_length]} {incr i} {
+  lappend rows $i
+}
+if {[info exists ::env(ROUTE_ROWS)] && [string trim $::env(ROUTE_ROWS)] ne ""} {
+  set rows $::env(ROUTE_ROWS)
+  foreach i $rows {
+    if {![string is integer -strict $i]} {
+      error "detail_route.tcl: ROUTE_ROWS holds '$i', not a row number"
+    }
+    route_schedule_row $i
+  }
+  puts "detail_route: rows $rows (ROUTE_ROWS)"
 }
 
 route_init $drc_report
-set n [route_pass 0]
-for {set i 3} {$i <= $last && $n > 0} {incr i} {
+set n -1
+set done {}
+foreach i $rows {
   set n [route_pass $i]
+  lappend done $i
+  if {$n == 0} {
+    break
+  }
 }
 drt::step_end
 route_marker_summary "after the passes"
-puts "detail_route: $n violations after the passes"
+puts "detail_route: $n violations after rows $done"
 
 # ANTENNAS
 # As the stock flow does after routing: insert diodes and route again
-# (in the router's incremental mode), at most five rounds. Each round's
-# router run ends at row 10 of its schedule, so that violations left by
-# the passes above do not start the whole schedule again.
+# (in the router's incremental mode), at most five rounds, each router run
+# ending at row 10 of its schedule. With violations left by the passes,
+# each such run would start the repair passes again over the whole design,
+# so the rounds are skipped then, and the check below still reports.
 set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  detailed_route -output_drc $drc_report \
-    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 10 -verbose 1
-  incr rounds
+if {$n == 0} {
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route -output_drc $drc_report \
+      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 10 -verbose 1
+    incr rounds
+  }
+  puts "detail_route: $rounds rounds of antenna repair"
+} else {
+  puts "detail_route: antenna repair skipped, $n routing violations left"
 }
-puts "detail_route: $rounds rounds of antenna repair"
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

@@ -9,10 +9,9 @@
 # (8) and marker cost (32).
 #
 # On this design each of the three rip-up-all passes at the head of the
-# schedule takes 1.5 to 2 hours on eight threads (about an hour on twelve),
-# and the stock run spends over five hours before its first repair pass.
-# The flow runs the first of them and then the repair passes from row 3 on,
-# which rip up only the nets around violations.
+# schedule takes 1.5 to 2 hours on eight threads (about an hour on twelve).
+# detail_route.tcl runs the rows that ROUTE_ROWS lists, every row by
+# default.
 
 set ::route_shape_cost 8
 set ::route_marker_cost 32
