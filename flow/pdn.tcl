@@ -30,6 +30,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM GRID
 # The SRAM supply pins are M4 bars across the whole macro. The core M5 straps
 # cross them, and this grid drops the M4 to M5 vias.
+#
+# The grid's halo is half the rows' halo (1.08 um) above and below the
+# macro. With both at 1.08 um, the rail of the last row under each SRAM lay
+# on the halo's edge and got no M2 to M5 via stacks: in run final-3 the VSS
+# rail under banks 5 and 6 had one via stack between x = 175 and 190 um
+# against five on VDD, and dropped 17.1 mV (2.45%) at its middle.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo {0.5 1.08 0.5 1.08}
+  -halo {0.5 0.54 0.5 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
