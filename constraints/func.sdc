@@ -62,9 +62,20 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # They carry no data in this mode, and shift.sdc times them against the
 # tester. Bound them by one core period so that the chain ends stay near.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+
+# Sign-off checks no hold on them in this mode. The flow gives them the
+# shift mode's earliest arrival and required time instead (shift.sdc, SCAN
+# PORTS), so that hold repair sees the first and last flop of each chain.
+if {$signoff_session} {
+  # scan_in reaches only SI pins, which scan_en deselects in this mode
+  set_false_path -hold -from [get_ports scan_in*]
+  # scan_out carries only the last flop of a chain, read in shift only
+  set_false_path -hold -to [get_ports scan_out*]
+} else {
+  set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+  set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+}
 
 # In the flow scan_en reaches every scan flop and clock gate of both
 # domains. Its tree is bounded by the shift cycle less the tester's 3 ns.

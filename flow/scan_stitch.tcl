@@ -235,6 +235,63 @@ foreach band $bands {
 }
 close $chain_file
 
+# PORT BUFFERS
+# Port buffering runs at the start of global placement, when scan_in has no
+# load and a tie cell drives scan_out, so neither gets a buffer there. Each
+# scan port now gets one of the master that buffers scan_en, placed at the
+# pin: the port keeps its net, and the chain's pins move to a new net on the
+# buffer's other side. Detailed placement legalizes the buffers.
+proc port_buffer_master {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "scan_stitch.tcl: $port has [llength $loads] loads, not one port buffer"
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {![regexp {^BUF} [$master getName]]} {
+    error "scan_stitch.tcl: $port is buffered by [$master getName], not a buffer"
+  }
+  return $master
+}
+
+proc buffer_scan_port {block master port name} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set signals [lmap iterm [$net getITerms] {expr {[$iterm isSpecial] ? [continue] : $iterm}}]
+  foreach iterm $signals {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [llength $signals] == 1} {
+      error "scan_stitch.tcl: $port already has a buffer"
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $signals {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set port_master [port_buffer_master $block scan_en]
+for {set i 0} {$i < $index} {incr i} {
+  buffer_scan_port $block $port_master "scan_in\[$i\]" "scan_in_buffer_$i"
+  buffer_scan_port $block $port_master "scan_out\[$i\]" "scan_out_buffer_$i"
+}
+puts "scan_stitch.tcl: [expr {2 * $index}] scan ports buffered with [$port_master getName]"
+
 # Buffers from port buffering and timing-driven placement have no supplies yet
 global_connect
 
