@@ -63,6 +63,10 @@ export POST_GLOBAL_PLACE_TCL = $(HUTIA_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(HUTIA_FLOW)/detail_place_post.tcl
+# Slew is repaired to 10% inside the Liberty limits (here and in cts_pre.tcl
+# and after global routing): in run final-3 the flow's estimates left clock
+# gate enables at 0.341 ns against sign-off's 0.32 ns at SS.
+export SLEW_MARGIN           = 10
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -74,7 +78,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # gate left 200 ps of skew between gated and free registers (runs/cts.rst).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
 export HUTIA_SDC              = $(SDC_FILE)
-export HUTIA_GATE_SINKS       = 32
+export HUTIA_GATE_SINKS       = 128
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
