@@ -268,7 +268,7 @@ Clocks, resets and modes
 - Configuration crosses to ``clk`` as held data qualified by a synchronized request and acknowledge. The held copy is loaded when the request rises and is not cleared by ``presetn``. Status crosses back the same way. The stop bit has its own synchronizer and acts at any time. Each crossing is bounded by ``set_max_delay`` of one core period.
 - Every register bank with an enable sits behind an ICG (through ``hutia_clock_gate``) whose test enable is ``scan_en``. Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted, because a synchronous reset acts only on a clock edge. Whole units are gated off when idle, so that idle power is the pose unit, the APB registers and the ungated clock trunk.
 - Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one clock domain. The four reset-synchronizer flops are the only non-scan flops.
-- In the layout, before the clock tree, a gate clocked by another gate moves to its parent's clock with an AND of both enables, and a gate with more than 32 registers is split into clones near its registers. Each register keeps the same gated clock, and every gate stands at one depth of the tree.
+- In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks, and a gate clocked by another gate stays under it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) and clones of 32 put all gates at one depth of the tree, but left the clock network up to nearly 800 gates toggling every cycle, and idle power at 24.5% of the 4K120 load against 15%. Kept under their unit gates, the inner gates' registers are clocked one gate later than their neighbours, which the flow's hold repair makes up for.
 - Each SRAM has a clone of its clock gate of its own beside its clock pin, clocked from the tree net of the nearest gate, so the SRAM is on the register tree one gate deep. The aim is an SRAM clock no later than its input registers, whose paths into the SRAM are short. The first routed run still clocked the SRAMs 46 to 146 ps after their address registers at FF, because the nearest gate's tree net can have a distant buffer.
 
 Power
