@@ -88,3 +88,55 @@ Failed, each listed in ``signoff/pending`` with its figure:
 - electrical: slew 0.341 ns at ``packer.assembly_gate.icg/ENA`` and its clone against 0.32 ns at SS; 32 scan ports meet logic with no buffer, since the chain stitching adds them after the flow has buffered its ports.
 
 What the next run needs, from these figures: a route that converges (the first pass's violations are spread evenly and sit in M2 end-of-line rules, so the cause is in pin access and spacing rules, not crowding); scan ports buffered and given hold repair in the flow; a denser VSS grid under the SRAM row; and the idle power of the clock gates (see *Idle power trials*). None of these was tried in this run.
+
+Rip-up-all rows after all (run ``final-4``)
+-------------------------------------------
+
+Run ``final-4`` routed ``final-3``'s global route again (RTL 5e48cf3, flow ddb267a to global route) with the route stage of 07db34e, which runs the schedule rows that ``ROUTE_ROWS`` lists: ``make flow NUM_CORES=12 ROUTE_ROWS="0 1 3"``, in a work folder of its own, beside a clock tree and global route run on three threads and a CI run. The rows were chosen for the time the run had: the first rip-up-all row, the second (row 1, shifted workers and marker costs), and the first repair row. Row 2, the third rip-up-all row, was left out. The router's lines:
+
+::
+
+    detail_route: rows 0 1 3 (ROUTE_ROWS)
+    route: pass 0 (7 0 3 8 0 8 0.950 1 1) left 24003 violations in 75.4 min
+    route: pass 1 (7 -2 3 8 8 8 0.950 1 1) left 2456 violations in 102.7 min
+    route: pass 3 (7 0 8 8 32 16 0.950 0 0) left 64 violations in 37.7 min
+    [INFO DRT-0267] cpu time = 19:19:52, elapsed time = 01:42:42, memory = 32344.89 (MB), peak = 35669.26 (MB)
+    detail_route: 64 violations after rows 0 1 3
+    detail_route: antenna repair skipped, 64 routing violations left
+    Total wire length = 586219 um.   Total number of vias = 966304.
+
+Row 0 gave the same 24,003 violations as before; it took 75 minutes here against 53 alone, because of the runs beside it. Row 1 took them down to 2,456 and row 3 to 64 (M3 spacing 13, M2, M3 and M4 rechecks 26, M2 end-of-line keep-out 9, cut spacing on V3 to V6 10, M2 end-of-line spacing 2, one M2 short). So the router's stock schedule converges on this design: the first repair row that had been stopped at 100 minutes a pass in ``final-3`` ran in 38 minutes once a rip-up-all row had cleared most violations. The cut in b919308 was wrong, and 07db34e runs every row by default.
+
+An estimate for the stock schedule on twelve threads with the machine to itself, from these figures: row 0 took 53 minutes alone against 75 here, and the same factor (0.70) gives about 72 minutes for row 1 and 26 for row 3. Row 2, which this run left out, is a third rip-up-all row of about the same cost as row 1, and the rows after row 3 have the last 64 violations to clear. That is three to three and a half hours of detailed routing, and with the stages before it (about two hours alone, *Runs*) a flow run from a clean checkout to GDS of about five and a half hours. None of this estimate has been run.
+
+The final stage then ran on that database (flow's report with the SPEF of each corner: ``worst slack max -18.80``, ``tns max -26.67``, ``worst slack min 0.96``), and the whole ``signoff run signoff/hutia_eis.toml -j 6 --record`` (about 60 minutes, beside ``make own-signoff``) wrote ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF FAIL hutia_eis (not signed off): 21 passed; failed: drc; open: routing, ir, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  drc          3 of 4 items passed, 3398 s
+            fail pending/*: nothing fails under the pending row hutia_eis:drc:*: remove the row
+    OPEN  routing      4 of 13 items passed, 2698 s
+    OPEN  lvs          6 of 7 items passed, 594 s
+            fail shorts: 1 shorts: net12004 to net12669 on M2 at 155.556 16.623 um
+
+Against ``final-3``:
+
+- routing: 33 markers in 8 rules (M3 spacing 12, M2 end-of-line keep-out 9, V4 cut spacing 5, V6 cut spacing 2, M2 end-of-line spacing 2, V3 and V5 cut spacing 1 each, one M2 short), against 12,427; lvs: 1 short against 1,313.
+- drc: no judged marker on the 76 windows (198 in ``final-3``), so the check failed only on its pending row, which matched nothing and is now removed. The V6 spacing marker near (50.29, 97.49) um of ``final-3`` reappears at (50.29, 95.89) um on the router's list, on the signal net ``_002713_``, so it is a routing violation and not the grid's via arrays.
+- slack: setup at SS -18.8 ps on 31 endpoints (-19.6 ps on 35); func hold +1.0 ps at FF, +5.4 at SS, +8.0 at TT; shift hold -54.7 ps at SS on the 15 ``scan_in`` paths, with ``shift.sdc``'s crossing section now in the recorded run (the -110 ps of ``final-3`` is gone); output hold -9.8 ps at ``scan_out[11]`` at FF.
+- clocks, electrical and ir: the same items as in ``final-3``, with figures within 2 ps, 1 mV or one count of each other, since the tree, the placement and the grid are the same.
+- Passed: the 21 checks that passed in ``final-3``. Power 74.2 mW in the 4K120 workload.
+
+``make own-signoff`` on ``final-4``: ``own_xprop_rtl``, ``own_xprop_netlist``, ``own_scan_shift`` and ``own_slvt_share`` (6.13%) PASS, ``own_power_ratios`` OPEN at 24.5% idle and 32.9% in 1080p60, as ``final-3``.
+
+With the drc row removed from ``signoff/pending``, ``signoff run --only drc`` on the same final database (its own output folder, no record):
+
+::
+
+    PASS  drc          3 of 3 items passed, 1317 s
+            note: the deck ran on 76 of the die's 378 windows; --seed draws others
+            note: 43151 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The deck ran on 76 of the 378 windows only, as in every run so far; the other windows have not been checked.

@@ -126,5 +126,23 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - not routed
      - as ``final-3``
+   * - ``final-4``
+     - 5e48cf3, ``final-3``'s global route; route and final stages of 07db34e (``ROUTE_ROWS="0 1 3"``, 12 threads)
+     - GDS and the whole sign-off run, after router rows 0, 1 and 3 (see *Routing pass by pass*)
+     - as ``final-3`` to global route; -18.8 after routing (flow's report with the SPEF of each corner), -18.8 at sign-off (SS)
+     - -0.027 after routing (flow's report), -0.133 at sign-off (SS)
+     - +0.96 after routing (flow's report), +1.0 at sign-off (FF, func mode)
+     - 0
+     - 24,003 after row 0, 2,456 after row 1, 64 after row 3; 33 markers and 1 short at sign-off, 0 judged DRC markers on 76 windows
+     - as ``final-3``; 586,219 um of wire and 966,304 vias
+   * - ``final-5``
+     - 5e48cf3, ab7e7dc
+     - global route (3 threads, not routed)
+     - -239.3 before repair and -60.9 after repair at the tree, -71.8 after global route
+     - -43.8 before repair and -4.43 after repair at the tree, -6.95 after global route
+     - -110 after the tree (RSZ-0064), +10.0 after global route (SS and FF together)
+     - 0
+     - not routed
+     - 54% after placement; 100,210 cells with 9,267 hold buffers after the tree; 20,696 um2 (59%) after global route
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` in *Scan ports, clock gates and the rails under the SRAM row*.

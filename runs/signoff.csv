@@ -12,13 +12,13 @@ hutia_eis,bench_work_start_ns,916
 hutia_eis,cell_area_um2,14913.5
 hutia_eis,core_area_um2,34863.8
 hutia_eis,die_area_um2,36593.6
-hutia_eis,excepted_endpoints,12366
-hutia_eis,exceptions,26
-hutia_eis,hold_slack_ns,-0.110146
+hutia_eis,excepted_endpoints,13734
+hutia_eis,exceptions,32
+hutia_eis,hold_slack_ns,-0.054727
 hutia_eis,max_delays_ns,16
 hutia_eis,period_ns,1
-hutia_eis,power_mw,74.257
-hutia_eis,setup_slack_ns,-0.019625
+hutia_eis,power_mw,74.2459
+hutia_eis,setup_slack_ns,-0.018797
 hutia_eis,synth_cells,87915
 hutia_eis,timed_endpoints,72178
-hutia_eis,wire_length_um,588959
+hutia_eis,wire_length_um,586219
