@@ -92,7 +92,8 @@ CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/c
 GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
 ROUTE_ROWS ?=
 ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl; echo "rows $(ROUTE_ROWS)")
-FINAL_KEY := $(call key,$(ROUTE_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
+ECO_KEY   := $(call key,$(ROUTE_KEY),cat flow/eco.tcl)
+FINAL_KEY := $(call key,$(ECO_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
 
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
@@ -105,7 +106,7 @@ endef
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@test -n "$(RTL)" || { echo "no RTL files"; exit 1; }
-	$(call stage,synth net floor place dp cts grt route final views)
+	$(call stage,synth net floor place dp cts grt route eco final views)
 	$(ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 	touch $@
@@ -113,51 +114,58 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 # Netlist database with the SDC, then scan flops swapped in before any
 # later stage reads the SDC
 $(STAMPS)/net-$(NET_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
-	$(call stage,net floor place dp cts grt route final views)
+	$(call stage,net floor place dp cts grt route eco final views)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
 	touch $@
 
 $(STAMPS)/floor-$(FLOOR_KEY): | $(STAMPS)/net-$(NET_KEY)
-	$(call stage,floor place dp cts grt route final views)
+	$(call stage,floor place dp cts grt route eco final views)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floor-$(FLOOR_KEY)
-	$(call stage,place dp cts grt route final views)
+	$(call stage,place dp cts grt route eco final views)
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(STAMPS)/dp-$(DP_KEY): | $(STAMPS)/place-$(PLACE_KEY)
-	$(call stage,dp cts grt route final views)
+	$(call stage,dp cts grt route eco final views)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/dp-$(DP_KEY)
-	$(call stage,cts grt route final views)
+	$(call stage,cts grt route eco final views)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
-	$(call stage,grt route final views)
+	$(call stage,grt route eco final views)
 	$(ORFS) clean_route clean_finish
 	$(ORFS) do-5_1_grt
 	touch $@
 
 # Detailed routing, pass by pass (flow/detail_route.tcl; ROUTE_ROWS lists the
-# router's schedule rows to run, every row when empty), then fill
+# router's schedule rows to run, every row when empty)
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
-	$(call stage,route final views)
+	$(call stage,route eco final views)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Timing ECO on the routed database with its extracted parasitics, then fill
+# (flow/eco.tcl writes the fill stage's database)
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	$(call stage,eco final views)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, report and GDS
-$(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(call stage,final views)
 	$(ORFS) clean_finish
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -196,7 +204,7 @@ views: $(STAMPS)/views-$(VIEWS_KEY)
 # Stage stamps that the current sources call for
 flow-keys:
 	@echo synth-$(SYNTH_KEY) net-$(NET_KEY) floor-$(FLOOR_KEY) place-$(PLACE_KEY) dp-$(DP_KEY) \
-		cts-$(CTS_KEY) grt-$(GRT_KEY) route-$(ROUTE_KEY) final-$(FINAL_KEY) views-$(VIEWS_KEY)
+		cts-$(CTS_KEY) grt-$(GRT_KEY) route-$(ROUTE_KEY) eco-$(ECO_KEY) final-$(FINAL_KEY) views-$(VIEWS_KEY)
 
 # Placement gate: timing constraints, macros and supplies, then the floorplan
 # and scan targets
