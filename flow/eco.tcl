@@ -19,39 +19,117 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-set hold_before [sta::worst_slack -min]
+set hold_floor [expr {min([sta::worst_slack -min], 0.0)}]
+set hold_tns_floor [sta::total_negative_slack -min]
 
-# OUTLINES BEFORE
-# Every change below keeps each cell's outline, origin and pin shapes, so the
-# routed wires stay valid. This is checked at the end.
-set outlines [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set outlines [$inst getName] [list {*}[$inst getOrigin] [$master getWidth] [$master getHeight]]
+# LAYOUT BEFORE
+# Every change below keeps each cell's outline, origin and pin shapes, and
+# every wire as routed. Both are checked at the end.
+proc layout_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set snapshot [$inst getName] [list {*}[$inst getOrigin] [$master getWidth] [$master getHeight]]
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set snapshot net:[$net getName] none
+    } else {
+      dict set snapshot net:[$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $snapshot
 }
+set layout_before [layout_snapshot $block]
 
 # SETUP BY VT SWAP
-# An SLVT cell has the outline and pin shapes of its LVT twin. The resizer
-# swaps scan flops too, although they are dont-use. The global router is
-# started first, since swapMaster otherwise calls its callback on an empty
-# router and crashes (signal 11 in addDirtyNet).
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
-global_route -end_incremental
-
-# OUTLINES AFTER
-set changed 0
-foreach inst [$block getInsts] {
+# Data path cells of the violating paths are swapped to their SLVT twins, which
+# have the outline and pin shapes of the LVT cells, one at a time. A swap is
+# kept only if setup TNS improves, setup WNS does not get worse, and hold
+# neither drops below its worst before the ECO (or zero) nor loses TNS.
+# Swapping through odb keeps the extracted parasitics of every net. The
+# resizer's vt_swap move was not used: it estimates each net it touches from
+# placement, and in run final-5 it judged -22.1 ps and -0.57 ns where the
+# extracted wires gave -28.5 ps and -1.33 ns. Clock gates and the capture
+# flop are left alone, since they move clock arrivals.
+# The resizer also started and ended an incremental global route around its
+# swaps, which rerouted the swapped cells' nets and left 243 of them open in
+# run final-5. No global router runs here.
+proc try_slvt {inst hold_floor hold_tns_floor} {
   set master [$inst getMaster]
-  set name [$inst getName]
-  set outline [list {*}[$inst getOrigin] [$master getWidth] [$master getHeight]]
-  if {![dict exists $outlines $name] || [dict get $outlines $name] ne $outline} {
-    puts "eco.tcl: $name changed outline or is new"
+  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base] || [string match "ICG*" [$master getName]]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}SL]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  $inst swapMaster $twin
+  if {[sta::total_negative_slack -max] > $tns && [sta::worst_slack -max] >= $wns
+      && [sta::worst_slack -min] >= $hold_floor && [sta::total_negative_slack -min] >= $hold_tns_floor} {
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
+
+set tried [dict create]
+set swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set kept 0
+
+  # Path objects go stale once a swap changes the timing, so each path's
+  # data path cells are listed before any swap.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$end_cell ne ""} {
+      set end_cell [get_full_name $end_cell]
+    }
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_full_name $cell] ne $end_cell} {
+        lappend candidates $cell
+      }
+      if {[get_full_name $pin] eq $start} {
+        break
+      }
+    }
+  }
+
+  foreach cell $candidates {
+    set name [get_full_name $cell]
+    if {![dict exists $tried $name]} {
+      dict set tried $name 1
+      incr kept [try_slvt [sta::sta_to_db_inst $cell] $hold_floor $hold_tns_floor]
+    }
+  }
+  incr swaps $kept
+  puts "eco.tcl: round $round, [dict size $tried] cells tried, $kept swapped to SLVT"
+  if {$kept == 0} {
+    break
+  }
+}
+puts "eco.tcl: $swaps cells swapped to SLVT"
+
+# LAYOUT AFTER
+set layout_after [layout_snapshot $block]
+set changed 0
+dict for {key value} $layout_after {
+  if {![dict exists $layout_before $key] || [dict get $layout_before $key] ne $value} {
+    puts "eco.tcl: $key changed or is new"
     incr changed
   }
 }
-if {$changed > 0 || [llength [$block getInsts]] != [dict size $outlines]} {
-  error "eco.tcl: $changed cells changed outline or were added, which needs routing this stage does not do"
+if {[dict size $layout_after] != [dict size $layout_before]} {
+  incr changed
+}
+if {$changed > 0} {
+  error "eco.tcl: $changed cells or wires changed, which needs routing this stage does not do"
 }
 
 puts "eco.tcl: after the ECO"
@@ -60,14 +138,6 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 5 -format end
-
-# HOLD
-# A faster cell can take hold slack from a short path. The stage stops if
-# hold ends below zero and worse than before.
-set hold_floor [expr {min($hold_before, 0.0)}]
-if {[sta::worst_slack -min] < $hold_floor} {
-  error "eco.tcl: hold went from $hold_before to [sta::worst_slack -min]"
-}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
