@@ -51,14 +51,15 @@ set layout_before [layout_snapshot $block]
 # Swapping through odb keeps the extracted parasitics of every net. The
 # resizer's vt_swap move was not used: it estimates each net it touches from
 # placement, and in run final-5 it judged -22.1 ps and -0.57 ns where the
-# extracted wires gave -28.5 ps and -1.33 ns. Clock gates and the capture
-# flop are left alone, since they move clock arrivals.
+# extracted wires gave -28.5 ps and -1.33 ns. Flops stay LVT, as the plan's
+# Vt mix has them, and clock gates stay LVT, since they move clock arrivals.
 # The resizer also started and ended an incremental global route around its
 # swaps, which rerouted the swapped cells' nets and left 243 of them open in
 # run final-5. No global router runs here.
 proc try_slvt {inst hold_floor hold_tns_floor} {
   set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base] || [string match "ICG*" [$master getName]]} {
+  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base] || [$master isSequential]
+      || [string match "ICG*" [$master getName]]} {
     return 0
   }
   set twin [[ord::get_db] findMaster ${base}SL]
