@@ -92,7 +92,7 @@ CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/c
 GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
 ROUTE_ROWS ?=
 ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl; echo "rows $(ROUTE_ROWS)")
-ECO_KEY   := $(call key,$(ROUTE_KEY),cat flow/eco.tcl)
+ECO_KEY   := $(call key,$(ROUTE_KEY),cat flow/eco_parasitics.tcl flow/eco.tcl)
 FINAL_KEY := $(call key,$(ECO_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
 
@@ -160,6 +160,7 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 # (flow/eco.tcl writes the fill stage's database)
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	$(call stage,eco final views)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@

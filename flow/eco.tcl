@@ -4,15 +4,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires and read once for each corner, as the final
-# report reads them.
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Extracted from the routed wires by eco_parasitics.tcl and read once for
+# each corner, as the final report reads them.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
-file delete $spef
 
 puts "eco.tcl: before the ECO"
 report_worst_slack -max
