@@ -136,13 +136,13 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 24,003 after row 0, 2,456 after row 1, 64 after row 3; 33 markers and 1 short at sign-off, 0 judged DRC markers on 76 windows
      - as ``final-3``; 586,219 um of wire and 966,304 vias
    * - ``final-5``
-     - 5e48cf3, ab7e7dc
-     - global route (3 threads, not routed)
-     - -239.3 before repair and -60.9 after repair at the tree, -71.8 after global route
-     - -43.8 before repair and -4.43 after repair at the tree, -6.95 after global route
-     - -110 after the tree (RSZ-0064), +10.0 after global route (SS and FF together)
+     - 5e48cf3, ab7e7dc to global route (3 threads); route stage of 07db34e, every row (12 threads); ECO and final stages of b8f5e84
+     - GDS and the whole sign-off run, after router rows 0 to 6 (see *Stock route and timing ECO*)
+     - -239.3 before repair and -60.9 after repair at the tree, -71.8 after global route, -31.07 after routing, -29.05 after the ECO (flow's report with the SPEF of each corner), -51.7 at sign-off (SS; +78.5 at TT)
+     - -43.8 before repair and -4.43 after repair at the tree, -6.95 after global route, -0.714 after routing, -0.626 after the ECO
+     - -110 after the tree (RSZ-0064), +10.0 after global route (SS and FF together), -4.48 after routing and after the ECO (SS and FF together), -4.5 at sign-off (FF, func and shift mode)
      - 0
-     - not routed
-     - 54% after placement; 100,210 cells with 9,267 hold buffers after the tree; 20,696 um2 (59%) after global route
+     - 24,640 after row 0, 2,409 after row 1, 1,213 after row 2, 19 after row 3, 0 after row 6; at sign-off, with the patch wires lost in the ECO: 22,604 M2 minimum-area markers and about 6,700 more in the routing check, 21,679 judged DRC markers on 76 windows
+     - 54% after placement; 100,210 cells with 9,267 hold buffers after the tree; 20,696 um2 (59%) after global route and after routing; 583,807 um of wire and 964,262 vias
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` in *Scan ports, clock gates and the rails under the SRAM row*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*.

@@ -69,7 +69,7 @@ Power ratios on the global-route netlist (``scripts/power_ratios``, TT, no paras
 
 Both ratios are inside their limits on this netlist, as in the tree-only trial (8.0% and 18.4%), with the repair and hold cells in. The own check judges the final netlist with its SPEF, which this run does not have (on ``final-3`` the two differed by 0.8 points idle, 24.5% final against 25.3% at global route), so ``own_power_ratios`` stays open in ``signoff/pending`` until a final netlist of this flow has been measured.
 
-Not yet measured
-----------------
+Routed and measured
+-------------------
 
-The electrical, slack, clocks and ir items that these changes aim at are judged by sign-off on a routed database, and this run was not routed. The next run routes this global route with the router's whole schedule (*Routing pass by pass*, run ``final-4``) and takes it through the whole sign-off run.
+The electrical, slack, clocks and ir items that these changes aim at are judged by sign-off on a routed database. This run's global route was then routed with the router's whole schedule, repaired by the timing ECO and taken through the whole sign-off run: *Stock route and timing ECO*.
