@@ -51,9 +51,10 @@ These cover what `signoff` does not measure, each seen to fail on a kept bad inp
 - `scripts/scan_shift_sim`: a shift through every one of the 16 scan chains.
 - `scripts/vt_share`: the SLVT share of cells.
 - `scripts/power_ratios`: idle and 1080p60 power against the 4K120 load.
+- `scripts/sram_clock_gates`: each SRAM clocked by its RTL clock gate or a copy of it with the same clock, enable and test enable. It stands in for sign-off's rtl check of the SRAM clock pins, which does not match a copy of a clock gate whose only load is an SRAM (*SRAM clock gates and the rtl check*).
 - `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains and routing layers.
 
-`make own-signoff` runs the first four on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share` and `own_power_ratios`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database, where the utilization target (set for placement) is printed and not judged.
+`make own-signoff` runs the first five on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share`, `own_power_ratios` and `own_sram_clock_gates`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database, where the utilization target (set for placement) is printed and not judged.
 
 The block is flat, so flat timing across a hierarchy has nothing to add.
 
