@@ -1,0 +1,42 @@
+Clock arrival by gate depth
+===========================
+
+``final-5`` failed port skew at every corner (163.5 ps at SS, 1,274 of 1,434 port registers more than 50 ps from the mean) and setup at the pose unit's clock gate enables. These trials built the tree on the detailed placement of ``final-6`` (RTL 5e48cf3, flow of beec54f to detailed placement) in scratch sessions: ``cts_pre.tcl``, ``clock_tree_synthesis``, detailed placement and ``cts_post.tcl`` up to the SDC read after the tree, without repair. Slack is with placement parasitics at SS and FF together. Clock arrival is the mean of early and late latency at each register's clock pin at SS, as sign-off's budgets take it; the mean is over the 15,995 registers of ``clk`` (SRAMs and clock gates left out). Port registers are those that a walk through combinational cells reaches from a port other than clocks, resets and test ports (1,434, the figure sign-off counts). Clock pin slew is at SS, where sign-off judges it at TT. Each trial took about ten minutes on two threads.
+
+- ``cts-t0``: the flow's settings (``-no_insertion_delay``, clones of at most 128 sinks).
+- ``cts-t2``: the same without ``-no_insertion_delay``, so the tree builder places each gate's clock pin early by its estimate of the branch below.
+- ``cts-t3``: ``cts-t2`` with ``-sink_clustering_max_diameter 25``. It built the same tree as ``cts-t2`` (4,730 buffers, equal arrivals), whose automatic clustering had chosen groups of 20 within 25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup WNS, TNS
+     - hold WNS, TNS
+     - ungated / one gate / two gates deep (mean arrival, ps)
+     - port registers over 50 ps, worst
+     - clock pin slew over 60 ps
+     - idle / 1080p60 of the 4K120 load
+   * - ``cts-t0``
+     - -230.0 ps, -40.7 ns
+     - -253.3 ps, -266.9 ns
+     - 320 / 419 / 544 (mean 478)
+     - 1,274, 161.4 ps (``pose.prescaler[9]``)
+     - 294 (max 141.9 ps)
+     - 8.0% / 18.3%
+   * - ``cts-t2``
+     - -361.5 ps, -46.7 ns
+     - -151.6 ps, -94.8 ns
+     - 547 / 562 / 517 (mean 541)
+     - 8, 50.3 ps (``cache.fetch.m_axi_araddr[12]``)
+     - 281 (max 91.8 ps)
+     - 13.9% / 23.7%
+
+In ``cts-t0`` every gate's clock pin is a plain sink, so a register is later by a gate and its subtree (about 100 to 125 ps) for each gate above it. Two thirds of the port registers sit at the ends: the cache's 994 port registers two gates deep at about +93 ps, and the pose unit's 277 at -55 to -161 ps, ungated or one gate deep. The mean falls between the one-gate and two-gate registers, so neither end can meet 50 ps. The pose unit's gates are clocked with the ungated registers, about 160 ps before the mean, which is also what costs setup on ``gyro_valid`` into their enables.
+
+``cts-t2`` balances the depths: the port registers are within 50 ps of the mean but for 8, and hold before repair is less than half as bad. The cost is in two places:
+
+- The cache unit gate's clock pin, two gate levels above its registers, is placed about 160 ps into the cycle, and its enable (``unit_active``, from the cache's state and ``m_axi_rvalid``) misses by 361.5 ps before repair. Setup repair on three threads (``cts-t2r``, the flow's ``cts_post.tcl`` without the trial's stop) stayed at -139.7 ps on ``cache.unit_gate.icg/ENA`` for 1,000 iterations and was stopped there, where the flow's own tree stage on ``cts-t0``'s settings ends setup repair at -60.9 ps.
+- To delay the ungated and one-gate branches, the tree builder adds buffers on the free clock. Idle power went from 0.892 to 1.727 mW of standard cells (``scripts/power_ratios`` on each trial's netlist, zero-delay activity, TT, no wire capacitance), 13.9% of the 4K120 load against the limit of 15%. ``final-5`` read 0.6 points more with its SPEF than this kind of trial, so ``cts-t2`` would leave little or no margin.
+
+The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock: a delay only on the ungated port registers of the pose unit (21 registers), and the two-gate registers of the cache brought earlier by a shorter branch between the unit gate and its register gates. Neither has been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um), which has not been looked into further.
