@@ -269,6 +269,7 @@ Clocks, resets and modes
 - Every register bank with an enable sits behind an ICG (through ``hutia_clock_gate``) whose test enable is ``scan_en``. Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted, because a synchronous reset acts only on a clock edge. Whole units are gated off when idle, so that idle power is the pose unit, the APB registers and the ungated clock trunk.
 - Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one clock domain. The four reset-synchronizer flops are the only non-scan flops.
 - In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks, and a gate clocked by another gate stays under it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) and clones of 32 put all gates at one depth of the tree, but left the clock network up to nearly 800 gates toggling every cycle, and idle power at 24.5% of the 4K120 load against 15%. Kept under their unit gates, the inner gates' registers are clocked one gate later than their neighbours, which the flow's hold repair makes up for.
+- The tree builder takes every gate's clock pin as a plain sink, so each gate above a register delays it by the gate and its subtree, about 100 to 125 ps at SS. The port registers then fall on both sides of the mean clock arrival that the port budgets count from: the cache's read data registers, two gates deep, about 90 ps after it, and the pose unit's, ungated or one gate deep, 55 to 160 ps before it. Sign-off holds port registers within 50 ps of the mean, which this tree does not meet. Letting the tree builder place gates early by its estimate of the branch below balances the depths, but it costs the cache unit gate's enable about 80 ps of setup and nearly doubles idle power (*Clock arrival by gate depth*).
 - Each SRAM has a clone of its clock gate of its own beside its clock pin, clocked from the tree net of the nearest gate, so the SRAM is on the register tree one gate deep. The aim is an SRAM clock no later than its input registers, whose paths into the SRAM are short. The first routed run still clocked the SRAMs 46 to 146 ps after their address registers at FF, because the nearest gate's tree net can have a distant buffer.
 
 Power

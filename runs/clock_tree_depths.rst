@@ -1,7 +1,7 @@
 Clock arrival by gate depth
 ===========================
 
-``final-5`` failed port skew at every corner (163.5 ps at SS, 1,274 of 1,434 port registers more than 50 ps from the mean) and setup at the pose unit's clock gate enables. These trials built the tree on the detailed placement of ``final-6`` (RTL 5e48cf3, flow of beec54f to detailed placement) in scratch sessions: ``cts_pre.tcl``, ``clock_tree_synthesis``, detailed placement and ``cts_post.tcl`` up to the SDC read after the tree, without repair. Slack is with placement parasitics at SS and FF together. Clock arrival is the mean of early and late latency at each register's clock pin at SS, as sign-off's budgets take it; the mean is over the 15,995 registers of ``clk`` (SRAMs and clock gates left out). Port registers are those that a walk through combinational cells reaches from a port other than clocks, resets and test ports (1,434, the figure sign-off counts). Clock pin slew is at SS, where sign-off judges it at TT. Each trial took about ten minutes on two threads.
+``final-5`` failed port skew at every corner (163.5 ps at SS, 1,274 of 1,434 port registers more than 50 ps from the mean) and setup at the pose unit's clock gate enables. The first three trials built the tree on the detailed placement of ``final-6`` (RTL 5e48cf3, flow of beec54f to detailed placement) in scratch sessions: ``cts_pre.tcl``, ``clock_tree_synthesis``, detailed placement and ``cts_post.tcl`` up to the SDC read after the tree, without repair. Slack is with placement parasitics at SS and FF together. Clock arrival is the mean of early and late latency at each register's clock pin at SS, as sign-off's budgets take it; the mean is over the 15,995 registers of ``clk`` (SRAMs and clock gates left out). Port registers are those that a walk through combinational cells reaches from a port other than clocks, resets and test ports (1,434, the figure sign-off counts). Clock pin slew is at SS, where sign-off judges it at TT. Each trial took about ten minutes on two threads.
 
 - ``cts-t0``: the flow's settings (``-no_insertion_delay``, clones of at most 128 sinks).
 - ``cts-t2``: the same without ``-no_insertion_delay``, so the tree builder places each gate's clock pin early by its estimate of the branch below.
@@ -39,4 +39,6 @@ In ``cts-t0`` every gate's clock pin is a plain sink, so a register is later by 
 - The cache unit gate's clock pin, two gate levels above its registers, is placed about 160 ps into the cycle, and its enable (``unit_active``, from the cache's state and ``m_axi_rvalid``) misses by 361.5 ps before repair. Setup repair on three threads (``cts-t2r``, the flow's ``cts_post.tcl`` without the trial's stop) stayed at -139.7 ps on ``cache.unit_gate.icg/ENA`` for 1,000 iterations and was stopped there, where the flow's own tree stage on ``cts-t0``'s settings ends setup repair at -60.9 ps.
 - To delay the ungated and one-gate branches, the tree builder adds buffers on the free clock. Idle power went from 0.892 to 1.727 mW of standard cells (``scripts/power_ratios`` on each trial's netlist, zero-delay activity, TT, no wire capacitance), 13.9% of the 4K120 load against the limit of 15%. ``final-5`` read 0.6 points more with its SPEF than this kind of trial, so ``cts-t2`` would leave little or no margin.
 
-The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock: a delay only on the ungated port registers of the pose unit (21 registers), and the two-gate registers of the cache brought earlier by a shorter branch between the unit gate and its register gates. Neither has been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um), which has not been looked into further.
+A third trial, ``cts-ps1``, took the tree stage's database of ``final-6`` after repair (setup -62.7 ps, hold -168.6 ps with the SDC read again; port registers as in ``cts-t0``, 1,274 over 50 ps) and delayed only the pose unit: two BUFx4 stages in front of its 70 clock gate pins and five in front of its 25 ungated registers, legalized, SDC read again. The pose unit's port registers came within 50 ps of the mean but for 5, but the mean rose by 22 ps with them, so all 127 of the packer's port registers fell more than 50 ps below it and the cache's stayed above it (960 over 50 ps, 1,092 in all), and setup went to -119.7 ps at the SRAM gate copies' enables. The pose gate enables improved to -40.9 ps. Shifting one unit moves the mean that every port register is held to.
+
+The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock, and ``cts-ps1`` shows that a delay on the early side alone is not enough: the cache's two-gate registers must also come earlier, for example by a shorter branch between the unit gate's clones and its register gates. That has not been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um), which has not been looked into further.
