@@ -4,14 +4,17 @@
 # them.
 set ::env(TNS_END_PERCENT) 5
 
-# REPAIR MARGINS
-# Detailed routing moved hold and slew past what global routing estimated.
-# In final-5 hold at FF fell from +10 ps after this stage's repair to -4.5 ps
-# on 32 scan-in pins, and 25 pins reached 0.343 ns of slew against 0.32 ns
-# after repair with a 10% margin. This stage alone repairs hold to 20 ps and
-# slew to 20% inside the limit, so that the earlier stages keep their own
-# margins and do not add cells for a loss that only routing brings.
-set ::env(HOLD_SLACK_MARGIN) 20
+# SLEW MARGIN
+# Detailed routing moved slew past what global routing estimated: in final-5
+# 25 pins reached 0.343 ns against 0.32 ns after repair with a 10% margin.
+# This stage alone repairs slew to 20% inside the limit.
+#
+# Hold keeps the flow's 10 ps margin here. With 20 ps (final-6), 9,986
+# endpoints fell inside the margin, and hold repair had added 1,375 buffers
+# and not ended when it was stopped 67 minutes into the stage, where final-5
+# needed 1,640 buffers in all. The
+# few hold misses that routing leaves (-4.5 ps on 32 scan-in pins in final-5)
+# are left to an ECO on the routed database.
 set ::env(SLEW_MARGIN) 20
 
 # LAYER ADJUSTMENTS
