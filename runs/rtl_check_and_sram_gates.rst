@@ -44,4 +44,4 @@ The design keeps the copies: they clock each SRAM one gate below the tree (*Spre
 
     cache.gather.bank[0].sram.macro  cache.unit_gate.icg  cache.unit_gate.icg_sram0  FAIL ENA of cache.unit_gate.icg_sram0 comes from other_enable, of cache.unit_gate.icg from unit_enable
 
-Not run: the rtl check on a netlist after the tree and repair of ``final-6``, and the own check on a final netlist.
+On ``final-6``'s tree stage database (after the tree and its repair) the rtl check reports the same picture, 2,024 of 17,709 registers and the 8 SRAM clock pins (1,277 s), and the own check passes for all 8 SRAMs on its netlist. Not run: either check on a routed or final netlist.
