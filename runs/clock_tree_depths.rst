@@ -41,4 +41,6 @@ In ``cts-t0`` every gate's clock pin is a plain sink, so a register is later by 
 
 A third trial, ``cts-ps1``, took the tree stage's database of ``final-6`` after repair (setup -62.7 ps, hold -168.6 ps with the SDC read again; port registers as in ``cts-t0``, 1,274 over 50 ps) and delayed only the pose unit: two BUFx4 stages in front of its 70 clock gate pins and five in front of its 25 ungated registers, legalized, SDC read again. The pose unit's port registers came within 50 ps of the mean but for 5, but the mean rose by 22 ps with them, so all 127 of the packer's port registers fell more than 50 ps below it and the cache's stayed above it (960 over 50 ps, 1,092 in all), and setup went to -119.7 ps at the SRAM gate copies' enables. The pose gate enables improved to -40.9 ps. Shifting one unit moves the mean that every port register is held to.
 
+``cts-t4`` tried the shorter branch below the unit gates: in the trial's copy of ``icg_clone.tcl`` a gate that clocks other gates (the unit gates of the cache and the coordinate generator) was split into clones of at most 24 sinks, each an ICGx4 cell, so that a clone drives its register gates without buffers; the flow's tree settings otherwise (``-no_insertion_delay``). The two-gate registers came 69 ps earlier (mean 475 ps against 544) and hold before repair improved (-188.9 ps, -176.9 ns), but port skew still failed on 1,118 registers (969 of the cache's, 149 of the pose unit's, worst 121.3 ps at ``pose.state[2]``), setup before repair was -242.9 ps at the SRAM gate copies' enables, and idle power rose to 11.3% of the 4K120 load (1080p60 21.3%). The cache's 994 two-gate port registers alone spread from 454 to 550 ps, wider than the 100 ps window that sign-off allows around the mean, so the read data capture's own subtrees would have to be balanced as well.
+
 The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock, and ``cts-ps1`` shows that a delay on the early side alone is not enough: the cache's two-gate registers must also come earlier, for example by a shorter branch between the unit gate's clones and its register gates. That has not been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um), which has not been looked into further.
