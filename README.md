@@ -26,7 +26,7 @@ The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design 
 | SLVT share | at most 35% of cells | 6.47% of cells on the final database; the project's check fails on 6 SLVT scan flops that the plan keeps LVT, pending | `scripts/vt_share` (`make own-signoff`) on `final-5` |
 | idle power | at most 15% of the 4K120 load | 8.6% on the final netlist of `final-5` with its SPEF (TT) | `scripts/power_ratios` (`make own-signoff`) on `final-5` |
 | 1080p60 power | at most 30% of the 4K120 load | 18.8% on the final netlist of `final-5` with its SPEF (TT) | `scripts/power_ratios` on `final-5` |
-| global route | no overflow | 0 overflow on every layer, 760,345 um | `final-5` |
+| global route | no overflow | 0 overflow on every layer, 760,345 um; setup -71.6 ps and hold +9.9 ps after repair (flow's report) | `final-5`, and `final-6` (flow f258bc6) with the same wire length |
 | detailed route, DRC, LVS, antennas | clean | router: 0 violations after 7 passes; sign-off's checker: 22,604 M2 and 851 M3 minimum-area markers and about 6,000 spacing markers, because the ECO extracted parasitics in the session that wrote its database and extraction drops the router's patch wires (pending; the ECO now extracts in a session of its own); LVS: no short or open, 20 M2 wire pieces of 3 nm not in the GDS (pending); DRC on 76 of 378 windows: 21,679 markers in 6 judged rules (V1.M2.EN.2 20,611), pending; antennas not applicable (the kit has no antenna rules) | `signoff run` on `final-5` |
 | static IR drop | at most 2% per rail | 1.32% (9.2 mV), both rails within the limit | `signoff run` on `final-5` |
 | clocks | tree slew at most 60 ps at TT; port registers within 50 ps of the mean | slew 98.5 ps at TT (134 pins); port skew 163.5 ps at SS, 121.1 at TT, 97.1 at FF, pending | `signoff run` on `final-5` |
