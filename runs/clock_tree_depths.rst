@@ -43,4 +43,9 @@ A third trial, ``cts-ps1``, took the tree stage's database of ``final-6`` after 
 
 ``cts-t4`` tried the shorter branch below the unit gates: in the trial's copy of ``icg_clone.tcl`` a gate that clocks other gates (the unit gates of the cache and the coordinate generator) was split into clones of at most 24 sinks, each an ICGx4 cell, so that a clone drives its register gates without buffers; the flow's tree settings otherwise (``-no_insertion_delay``). The two-gate registers came 69 ps earlier (mean 475 ps against 544) and hold before repair improved (-188.9 ps, -176.9 ns), but port skew still failed on 1,118 registers (969 of the cache's, 149 of the pose unit's, worst 121.3 ps at ``pose.state[2]``), setup before repair was -242.9 ps at the SRAM gate copies' enables, and idle power rose to 11.3% of the 4K120 load (1080p60 21.3%). The cache's 994 two-gate port registers alone spread from 454 to 550 ps, wider than the 100 ps window that sign-off allows around the mean, so the read data capture's own subtrees would have to be balanced as well.
 
-The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock, and ``cts-ps1`` shows that a delay on the early side alone is not enough: the cache's two-gate registers must also come earlier, for example by a shorter branch between the unit gate's clones and its register gates. That has not been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um), which has not been looked into further.
+The flow keeps ``cts-t0``'s settings. Port skew needs the register depths balanced without buffers on the free clock, and ``cts-ps1`` shows that a delay on the early side alone is not enough: the cache's two-gate registers must also come earlier, for example by a shorter branch between the unit gate's clones and its register gates. That has not been tried. Clock pin slew exceeds 60 ps in both trials on leaf nets whose buffers stand 50 to 80 um from their sinks (``clkbuf_4_2__f_clk`` to ``gen_sampler[0].sampler.stage1_valid``, 63 um). On ``final-6``'s tree stage database, 60 of the 1,813 leaf nets that clock registers have a sink more than 50 um from their buffer, in two kinds:
+
+- Leaves of the free clock itself, whose few sinks (clock gates and ungated registers) lie far apart: ``clknet_4_2__leaf_clk`` reaches 9 sinks over 90 um, up to 114 um from its buffer.
+- Leaves below a gate whose sinks are close together but whose buffer stands 65 to 70 um away from them: the fill buffer's ``slot[0]`` to ``slot[3]`` and ``fill_word[0]`` leaves, 9 to 12 sinks within 14 to 22 um.
+
+Neither has been changed yet.
