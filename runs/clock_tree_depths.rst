@@ -39,7 +39,7 @@ In ``cts-t0`` every gate's clock pin is a plain sink, so a register is later by 
 - The cache unit gate's clock pin, two gate levels above its registers, is placed about 160 ps into the cycle, and its enable (``unit_active``, from the cache's state and ``m_axi_rvalid``) misses by 361.5 ps before repair. Setup repair on three threads (``cts-t2r``, the flow's ``cts_post.tcl`` without the trial's stop) stayed at -139.7 ps on ``cache.unit_gate.icg/ENA`` for 1,000 iterations and was stopped there, where the flow's own tree stage on ``cts-t0``'s settings ends setup repair at -60.9 ps.
 - To delay the ungated and one-gate branches, the tree builder adds buffers on the free clock. Idle power went from 0.892 to 1.727 mW of standard cells (``scripts/power_ratios`` on each trial's netlist, zero-delay activity, TT, no wire capacitance), 13.9% of the 4K120 load against the limit of 15%. ``final-5`` read 0.6 points more with its SPEF than this kind of trial, so ``cts-t2`` would leave little or no margin.
 
-A third trial, ``cts-ps1``, took the tree stage's database of ``final-6`` after repair (setup -62.7 ps, hold -168.6 ps with the SDC read again; port registers as in ``cts-t0``, 1,274 over 50 ps) and delayed only the pose unit: two BUFx4 stages in front of its 70 clock gate pins and five in front of its 25 ungated registers, legalized, SDC read again. The pose unit's port registers came within 50 ps of the mean but for 5, but the mean rose by 22 ps with them, so all 127 of the packer's port registers fell more than 50 ps below it and the cache's stayed above it (960 over 50 ps, 1,092 in all), and setup went to -119.7 ps at the SRAM gate copies' enables. The pose gate enables improved to -40.9 ps. Shifting one unit moves the mean that every port register is held to.
+A third trial, ``cts-ps1``, took the tree stage's database of ``final-6`` after repair (setup -62.7 ps, hold -168.6 ps with the SDC read again; port registers as in ``cts-t0``, 1,274 over 50 ps) and delayed only the pose unit: two BUFx4 stages in front of its 70 clock gate pins and five in front of its 25 ungated registers, legalized, SDC read again. The pose unit's port registers came within 50 ps of the mean but for 5, but the mean rose by 22 ps with them, so all 127 of the packer's port registers fell more than 50 ps below it and the cache's stayed above it (960 over 50 ps, 1,092 in all), and setup went to -119.7 ps at the SRAM gate copies' enables. The worst pose gate enable went only from -46.4 to -40.9 ps, since the port budgets moved with the mean. Shifting one unit moves the mean that every port register is held to.
 
 ``cts-t4`` tried the shorter branch below the unit gates: in the trial's copy of ``icg_clone.tcl`` a gate that clocks other gates (the unit gates of the cache and the coordinate generator) was split into clones of at most 24 sinks, each an ICGx4 cell, so that a clone drives its register gates without buffers; the flow's tree settings otherwise (``-no_insertion_delay``). The two-gate registers came 69 ps earlier (mean 475 ps against 544) and hold before repair improved (-188.9 ps, -176.9 ns), but port skew still failed on 1,118 registers (969 of the cache's, 149 of the pose unit's, worst 121.3 ps at ``pose.state[2]``), setup before repair was -242.9 ps at the SRAM gate copies' enables, and idle power rose to 11.3% of the 4K120 load (1080p60 21.3%). The cache's 994 two-gate port registers alone spread from 454 to 550 ps, wider than the 100 ps window that sign-off allows around the mean, so the read data capture's own subtrees would have to be balanced as well.
 
