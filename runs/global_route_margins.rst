@@ -73,4 +73,4 @@ The stage then ran again with f258bc6 (71 minutes, 56 of them in repair):
      - 1,637
      - 0
 
-106,379 instances and 760,345 um of global route, with M2 at 49.6% and M3 at 44.0% of their resources. The run stops here in this build folder: the detailed routing of ``final-5`` took 214 minutes on twelve threads, more than the session had left. Not run for ``final-6``: detailed routing, the ECO, the final stage, GDS, views and sign-off.
+106,379 instances and 760,345 um of global route, with M2 at 49.6% and M3 at 44.0% of their resources. The run stops here for now, in its build folder; the detailed routing of ``final-5`` took 214 minutes on twelve threads. Not run for ``final-6``: detailed routing, the ECO, the final stage, GDS, views and sign-off.

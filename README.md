@@ -6,7 +6,7 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 
 The design is **not signed off**. Run `final-5` (RTL of commit 5e48cf3, flow of ab7e7dc to global routing, route stage of 07db34e with the router's whole schedule, ECO and final stages of b8f5e84) went to GDS and through the whole `signoff run` in both modes: `SIGNOFF FAIL`, with every failing item listed in `signoff/pending` (*Stock route and timing ECO*). Detailed routing ended with no violation after seven of the router's passes (214 minutes on 12 threads). Against `final-4`, the scan port buffers, the shift-mode hold of the scan ports, the LVS short and the VSS drop under the SRAM row now pass, and both power ratios are met. Setup misses by 51.7 ps at SS, at the pose unit's clock gate enables; hold misses by 4.5 ps at FF on 32 scan-in pins; port skew (163.5 ps at SS) and clock slew (98.5 ps at TT) are far worse than in `final-4`, since the clock gates kept under their unit gates are not balanced by the tree builder; sign-off's routing checker finds minimum-area and spacing markers that `final-4` did not have, because the ECO stage extracted parasitics in the session that wrote its database, which dropped the router's patch wires, and that loss is also the first suspect for the V1 enclosure and spacing markers of the DRC deck; and sign-off's rtl check finds 2,221 registers and the SRAM clock pins different from the RTL, which traces to the check itself: it does not match the copy of the cache unit's clock gate that clocks each SRAM (*SRAM clock gates and the rtl check*), so the item stands as a fault of the command and the project's own check stands in. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
 
-Run `final-6` rebuilt the level from an empty build folder with the flow of f258bc6 and reproduced `final-5` at every stage to global routing; it was not routed in this session (*Rebuild and global route margins*). On its databases the rtl failure was traced to the check, and clock tree trials measured why port skew fails: every gate above a register delays it by 100 to 125 ps, so the cache's read data registers, two gates deep, and the pose unit's, ungated or one gate deep, fall on both sides of the mean, and the tree builder's own balancing meets the 50 ps but costs 80 ps of setup at the cache unit gate's enable and nearly doubles idle power (*Clock arrival by gate depth*).
+Run `final-6` rebuilt the level from an empty build folder with the flow of f258bc6 and reproduced `final-5` at every stage to global routing; it has not been routed (*Rebuild and global route margins*). On its databases the rtl failure was traced to the check, and clock tree trials measured why port skew fails: every gate above a register delays it by 100 to 125 ps, so the cache's read data registers, two gates deep, and the pose unit's, ungated or one gate deep, fall on both sides of the mean, and the tree builder's own balancing meets the 50 ps but costs 80 ps of setup at the cache unit gate's enable and nearly doubles idle power (*Clock arrival by gate depth*).
 
 The ECO stage changed after `final-5`: since 63c59d8 it leaves flops LVT, as the plan's Vt mix has them (`final-5` has 6 SLVT scan flops, which fails the project's own Vt check), and since 82aac75 it reads parasitics extracted in a session of its own, so that its database keeps the router's patch wires (159,117 patch rectangles against 6). Both changes were tried on `final-5`'s routed database only, not through the final stage and sign-off.
 
