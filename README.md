@@ -41,7 +41,7 @@ The project needs the `signoff` command, which is the sign-off of this block: on
 
     make ci
 
-CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 38 minutes on this machine at commit 971fb59 (8 threads for the flow beside 6 for the function checks), 73 minutes at ab7e7dc, run at lower priority beside detailed routing and a clock tree run, 37 minutes at d33293e beside the final stage and a sign-off run, and 55 minutes at b193fc4 beside a clock tree stage, clock tree trials and global routing: more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
+CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 38 minutes on this machine at commit 971fb59 (8 threads for the flow beside 6 for the function checks), 73 minutes at ab7e7dc, run at lower priority beside detailed routing and a clock tree run, 37 minutes at d33293e beside the final stage and a sign-off run, 55 minutes at b193fc4 beside a clock tree stage, clock tree trials and global routing, and 49 minutes at f84527f, alone: more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
 
 Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage (`flow/eco.tcl`) then swaps cells of the violating paths to their SLVT twins on the routed database, with the parasitics extracted from its wires, and stops if any cell outline or wire changed; it inserts no cell, so hold misses and clock skew are not repaired there. `make signoff` has not yet run to its end in one go. For run `final-5` its parts ran one by one: `make flow NUM_CORES=12` from the cached global route, the whole `signoff run --record` (`runs/signoff.csv`) and `make own-signoff` (xprop, scan shift and power ratios PASS; SLVT check failed on 6 SLVT flops); `make views` was not run for it (it last ran on `final-3`).
 
