@@ -76,25 +76,29 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Stage keys
 # Each key hashes the content of a stage's inputs and the key before it, so a
 # stage reruns when what it reads changes, whatever the file dates say.
-# Synthesis reads only the settings above the floorplan section, and each
-# later stage only its own section of the settings.
+# Comment lines of scripts, constraints and settings are left out, so that a
+# comment alone reruns nothing. Synthesis reads only the settings above the
+# floorplan section, and each later stage only its own section of the
+# settings.
 key = $(shell (echo "$(1)"; $(2)) | sha256sum | cut -c1-16)
-synth_settings = sed -n '1,/^\# FLOORPLAN/p' flow/config.mk | grep -v '^\#'
-floor_settings = sed -n '1,/^\# CLOCK TREE/p' flow/config.mk
-section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
+code = grep -v -E '^[[:space:]]*\#'
+synth_settings = sed -n '1,/^\# FLOORPLAN/p' flow/config.mk | $(code)
+floor_settings = sed -n '1,/^\# CLOCK TREE/p' flow/config.mk | $(code)
+section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk | $(code)
+scripts = cat $(1) | $(code)
 
 SYNTH_KEY := $(call key,$(RTL),cat $(RTL); $(synth_settings))
-NET_KEY   := $(call key,$(SYNTH_KEY),cat constraints/func.sdc flow/scan_swap.tcl)
-FLOOR_KEY := $(call key,$(NET_KEY),$(floor_settings); cat flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
-PLACE_KEY := $(call key,$(FLOOR_KEY),cat flow/scan_stitch.tcl)
-DP_KEY    := $(call key,$(PLACE_KEY),cat flow/detail_place_post.tcl)
-CTS_KEY   := $(call key,$(DP_KEY),cat flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl; $(call section,CLOCK TREE))
-GRT_KEY   := $(call key,$(CTS_KEY),cat flow/grt_pre.tcl; $(call section,ROUTING))
+NET_KEY   := $(call key,$(SYNTH_KEY),$(call scripts,constraints/func.sdc flow/scan_swap.tcl))
+FLOOR_KEY := $(call key,$(NET_KEY),$(floor_settings); $(call scripts,flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl))
+PLACE_KEY := $(call key,$(FLOOR_KEY),$(call scripts,flow/scan_stitch.tcl))
+DP_KEY    := $(call key,$(PLACE_KEY),$(call scripts,flow/detail_place_post.tcl))
+CTS_KEY   := $(call key,$(DP_KEY),$(call scripts,flow/cts_pre.tcl flow/icg_clone.tcl flow/cts_post.tcl); $(call section,CLOCK TREE))
+GRT_KEY   := $(call key,$(CTS_KEY),$(call scripts,flow/grt_pre.tcl); $(call section,ROUTING))
 ROUTE_ROWS ?=
-ROUTE_KEY := $(call key,$(GRT_KEY),cat flow/route_common.tcl flow/detail_route.tcl; echo "rows $(ROUTE_ROWS)")
-ECO_KEY   := $(call key,$(ROUTE_KEY),cat flow/eco_parasitics.tcl flow/eco.tcl)
-FINAL_KEY := $(call key,$(ECO_KEY),cat flow/final_pre.tcl flow/final_post.tcl; $(call section,FINAL))
-VIEWS_KEY := $(call key,$(FINAL_KEY),cat flow/views.tcl)
+ROUTE_KEY := $(call key,$(GRT_KEY),$(call scripts,flow/route_common.tcl flow/detail_route.tcl); echo "rows $(ROUTE_ROWS)")
+ECO_KEY   := $(call key,$(ROUTE_KEY),$(call scripts,flow/eco_parasitics.tcl flow/eco.tcl))
+FINAL_KEY := $(call key,$(ECO_KEY),$(call scripts,flow/final_pre.tcl flow/final_post.tcl); $(call section,FINAL))
+VIEWS_KEY := $(call key,$(FINAL_KEY),$(call scripts,flow/views.tcl))
 
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 

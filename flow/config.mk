@@ -73,9 +73,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HUTIA_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(HUTIA_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Clock gate pins are balanced as plain sinks: every gate stands at one depth
-# (icg_clone.tcl), and the tree builder's estimate of the branch below each
-# gate left 200 ps of skew between gated and free registers (runs/cts.rst).
+# Clock gate pins are balanced as plain sinks, so a register arrives about
+# 100 to 125 ps later for each gate above it. With the tree builder's own
+# estimate of the branch below each gate, the cache unit gate was clocked
+# early and the free clock buffered: setup -361.5 ps at its enable before
+# repair, and idle power at 13.9% of the 4K120 load (run record Clock
+# arrival by gate depth).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
 export HUTIA_SDC              = $(SDC_FILE)
 export HUTIA_GATE_SINKS       = 128

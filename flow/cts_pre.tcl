@@ -29,7 +29,7 @@ puts "cts_pre.tcl: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 # left the clock network up to 781 gates toggling every cycle: idle power
 # 24.5% of the 4K120 load in run final-3. Without the move and with clones
 # of up to 128 sinks, the tree-only trial noflat128 read 8.0% idle and 18.4%
-# in 1080p60 (runs/idle_power_trials.rst).
+# in 1080p60 (run record Idle power trials).
 source $::env(HUTIA_FLOW)/icg_clone.tcl
 hutia_clone_gates $::env(HUTIA_GATE_SINKS)
 
