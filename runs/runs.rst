@@ -146,14 +146,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 54% after placement; 100,210 cells with 9,267 hold buffers after the tree; 20,696 um2 (59%) after global route and after routing; 583,807 um of wire and 964,262 vias
 
    * - ``final-6``
-     - 5e48cf3, beec54f to the tree (12 threads, from an empty build folder), global route of f258bc6
-     - global route; the stage with beec54f's 20 ps hold margin was stopped (see *Rebuild and global route margins*)
-     - -60.9 after repair at the tree, -71.6 after global route
-     - -4.43 after repair at the tree, -6.84 after global route
-     - -110 after the tree (RSZ-0064), +9.9 after global route (SS and FF together)
+     - 5e48cf3, beec54f to the tree (12 threads, from an empty build folder), global route of f258bc6; route, ECO and final stages of f258bc6 (12 threads)
+     - GDS, views and the whole sign-off run, after router rows 0 to 4; the global route stage with beec54f's 20 ps hold margin was stopped (see *Rebuild and global route margins*, *Route and sign-off of final-6*)
+     - -60.9 after repair at the tree, -71.6 after global route, -32.28 after routing, -31.93 after the ECO (flow's report), -50.3 at sign-off (SS; +76.7 at TT)
+     - -4.43 after repair at the tree, -6.84 after global route, -0.621 after routing, -0.589 after the ECO
+     - -110 after the tree (RSZ-0064), +9.9 after global route, -3.65 after routing and after the ECO (SS and FF together), -3.65 at sign-off (FF, func and shift mode; -0.072 at TT)
      - 0
-     - not routed
-     - 54% (18,857 um2) after placement; 20,696 um2 (59%), 106,379 instances with 1,637 hold buffers after global route; 760,345 um of global route
+     - 24,301 after row 0, 2,415 after row 1, 1,183 after row 2, 19 after row 3, 0 after row 4; at sign-off 0 routing violations and 0 judged DRC markers on 76 windows
+     - 54% (18,857 um2) after placement; 20,696 um2 (59%), 106,379 instances with 1,637 hold buffers after global route; 101,944 cells and 59.4% on the final database; 583,685 um of wire
    * - ``cts-t0``, ``cts-t2``, ``cts-t3``
      - 5e48cf3, beec54f with trial tree arguments, on ``final-6``'s detailed placement
      - clock tree, before repair
@@ -191,4 +191,4 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``final-6``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, and its route and sign-off run in *Route and sign-off of final-6*.

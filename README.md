@@ -2,36 +2,41 @@
 
 hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It integrates gyro samples into a camera pose, computes one projective mapping per output row, resamples every output pixel bilinearly from a 64-block source cache filled over a 128-bit AXI4 read port, and streams the corrected 10-bit 4:2:0 frame on a 128-bit AXI4-Stream. It is built as one flat ASAP7 block at 1.0 GHz with eight `fakeram_256x64` SRAMs, two sampler lanes and configuration over APB4.
 
-![Signal and clock wires of hutia_eis, run final-5](runs/final5_routed.png)
+![Signal and clock wires of hutia_eis, run final-6](runs/final6_routed.png)
 
-The design is **not signed off**. Run `final-5` (RTL of commit 5e48cf3, flow of ab7e7dc to global routing, route stage of 07db34e with the router's whole schedule, ECO and final stages of b8f5e84) went to GDS and through the whole `signoff run` in both modes: `SIGNOFF FAIL`, with every failing item listed in `signoff/pending` (*Stock route and timing ECO*). Detailed routing ended with no violation after seven of the router's passes (214 minutes on 12 threads). Against `final-4`, the scan port buffers, the shift-mode hold of the scan ports, the LVS short and the VSS drop under the SRAM row now pass, and both power ratios are met. Setup misses by 51.7 ps at SS, at the pose unit's clock gate enables; hold misses by 4.5 ps at FF on 32 scan-in pins; port skew (163.5 ps at SS) and clock slew (98.5 ps at TT) are far worse than in `final-4`, since the clock gates kept under their unit gates are not balanced by the tree builder; sign-off's routing checker finds minimum-area and spacing markers that `final-4` did not have, because the ECO stage extracted parasitics in the session that wrote its database, which dropped the router's patch wires, and that loss is also the first suspect for the V1 enclosure and spacing markers of the DRC deck; and sign-off's rtl check finds 2,221 registers and the SRAM clock pins different from the RTL, which traces to the check itself: it does not match the copy of the cache unit's clock gate that clocks each SRAM (*SRAM clock gates and the rtl check*), so the item stands as a fault of the command and the project's own check stands in. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+The design is **not signed off**. Run `final-6` (RTL of commit 5e48cf3, flow of f258bc6, 12 threads) went from an empty build folder to GDS and the hand-off views, and through the whole `signoff run` in both modes: `SIGNOFF OPEN`, with slack, clocks and rtl open and every failing item listed in `signoff/pending` (*Route and sign-off of final-6*). Routing, DRC, LVS, slew and capacitance, IR drop, power and the project's own checks pass. Three timing misses remain, besides the throughput at 6 degrees of roll:
 
-Run `final-6` rebuilt the level from an empty build folder with the flow of f258bc6 and reproduced `final-5` at every stage to global routing; it has not been routed (*Rebuild and global route margins*). On its databases the rtl failure was traced to the check, and clock tree trials measured why port skew fails: every gate above a register delays it by 100 to 125 ps, so the cache's read data registers, two gates deep, and the pose unit's, ungated or one gate deep, fall on both sides of the mean, and the tree builder's own balancing meets the 50 ps but costs 80 ps of setup at the cache unit gate's enable and nearly doubles idle power (*Clock arrival by gate depth*).
+- Setup misses by 50.3 ps at SS, at the pose unit's clock gate enables from `gyro_valid`.
+- Port skew (162.7 ps at SS) and clock slew (97.8 ps at TT) fail. The tree balances clock gate pins as plain sinks, so each gate above a register delays it by 100 to 125 ps, and the port registers of the cache and the pose unit fall on both sides of the mean (*Clock arrival by gate depth*). The setup miss has the same cause.
+- Hold misses by 3.65 ps at FF on 35 endpoints and by 0.072 ps at TT on one. Hold was repaired with a 10 ps margin at global routing and lost it in detailed routing, and the ECO stage inserts no hold cells yet.
 
-The ECO stage changed after `final-5`: since 63c59d8 it leaves flops LVT, as the plan's Vt mix has them (`final-5` has 6 SLVT scan flops, which fails the project's own Vt check), and since 82aac75 it reads parasitics extracted in a session of its own, so that its database keeps the router's patch wires (159,117 patch rectangles against 6). Both changes were tried on `final-5`'s routed database only, not through the final stage and sign-off.
+Sign-off's rtl check finds 2,221 registers and the SRAM clock pins different from the RTL. That traces to the check itself, which does not match the copy of the cache unit's clock gate that clocks each SRAM (*SRAM clock gates and the rtl check*), so the item stands as a fault of the command and `scripts/sram_clock_gates` stands in. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
 
 The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze): the placed area of 18,824 um2 at 54% utilization in a 2:1 rectangle gives the 264.0 x 132.0 um core outline.
 
 ## Targets and results
 
-| target | specification | measured | run |
+Every figure below is from run `final-6` (RTL 5e48cf3, flow f258bc6) unless the row names another run.
+
+| target | specification | measured | check |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off, func mode: WNS -51.7 ps at SS (144 of 35,491 endpoints, -3.27 ns in all), +78.5 ps at TT, +140.8 ps at FF; the flow's own report (budgets of the tree stage): -31.07 ps, -0.714 ns after routing, -29.05 ps, -0.626 ns after the ECO | `signoff run` on `final-5` (RTL 5e48cf3, flow ab7e7dc to global route, 07db34e route, b8f5e84 ECO and final) |
-| hold | met at FF | func and shift mode: -4.5 ps at FF on 32 scan-in pins (-0.056 ns in all), met at SS and TT; scan ports met | `signoff run` on `final-5` |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func mode: WNS -50.3 ps at SS (153 of 35,491 endpoints, -3.24 ns in all), +76.7 ps at TT, +138.3 ps at FF; shift mode: +688 ps at SS; the flow's own report after the ECO, with the port budgets of the tree stage: -31.93 ps, -0.589 ns | `signoff run` |
+| hold | met at SS and FF | func and shift mode: +1.9 ps at SS, -0.072 ps at TT (1 endpoint), -3.65 ps at FF (35 endpoints, -0.051 ns in all) | `signoff run` |
 | 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL, commit 4707937 |
 | throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL, commit 4707937 |
-| standard cells | about 50,000 (estimate) | 87,915 after synthesis; 101,948 cells on the final database of `final-5` (fill, taps and macros not counted) | `final-5` |
-| utilization | 54% | 54% of a 264.06 x 132.03 um core after placement; 20,696 um2 (59%) on the final database (cells, taps and macros) | `final-5` |
-| die | | 268.38 x 136.35 um | `place-1` |
-| SLVT share | at most 35% of cells | 6.47% of cells on the final database; the project's check fails on 6 SLVT scan flops that the plan keeps LVT, pending | `scripts/vt_share` (`make own-signoff`) on `final-5` |
-| idle power | at most 15% of the 4K120 load | 8.6% on the final netlist of `final-5` with its SPEF (TT) | `scripts/power_ratios` (`make own-signoff`) on `final-5` |
-| 1080p60 power | at most 30% of the 4K120 load | 18.8% on the final netlist of `final-5` with its SPEF (TT) | `scripts/power_ratios` on `final-5` |
-| global route | no overflow | 0 overflow on every layer, 760,345 um; setup -71.6 ps and hold +9.9 ps after repair (flow's report) | `final-5`, and `final-6` (flow f258bc6) with the same wire length |
-| detailed route, DRC, LVS, antennas | clean | router: 0 violations after 7 passes; sign-off's checker: 22,604 M2 and 851 M3 minimum-area markers and about 6,000 spacing markers, because the ECO extracted parasitics in the session that wrote its database and extraction drops the router's patch wires (pending; the ECO now extracts in a session of its own); LVS: no short or open, 20 M2 wire pieces of 3 nm not in the GDS (pending); DRC on 76 of 378 windows: 21,679 markers in 6 judged rules (V1.M2.EN.2 20,611), pending; antennas not applicable (the kit has no antenna rules) | `signoff run` on `final-5` |
-| static IR drop | at most 2% per rail | 1.32% (9.2 mV), both rails within the limit | `signoff run` on `final-5` |
-| clocks | tree slew at most 60 ps at TT; port registers within 50 ps of the mean | slew 98.5 ps at TT (134 pins); port skew 163.5 ps at SS, 121.1 at TT, 97.1 at FF, pending | `signoff run` on `final-5` |
-| constraints | `signoff run` in both modes | sdc, constrained and exceptions PASS on the final database | `signoff run` on `final-5` |
-| logic of the final netlist | `signoff run` | equiv, gatesim (24 items), crossings, structure, size and mutants PASS; rtl failed: 2,221 registers and the 8 SRAM clock pins differ from the RTL, a fault of the command, which does not match the SRAM clock gate copies (traced on `final-6`'s scan netlist, pending with reason `tool:`; `scripts/sram_clock_gates` stands in, not yet run on a final netlist) | `signoff run` on `final-5`; `signoff run --only rtl` on `final-6`'s netlist before the tree |
+| standard cells | about 50,000 (estimate) | 87,915 after synthesis; 101,944 on the final database (fill, taps and macros not counted) | `signoff run` |
+| utilization | 54% | 54% of a 264.06 x 132.03 um core after placement; 59.4% on the final database (cells, taps and macros) | `make flow`, `signoff run` |
+| die | | 268.38 x 136.35 um | `signoff run` |
+| SLVT share | at most 35% of cells | 6.52% (6,650 of 101,944 cells), flops all LVT | `scripts/vt_share` |
+| idle power | at most 15% of the 4K120 load | 8.6% on the final netlist with its SPEF (TT) | `scripts/power_ratios` |
+| 1080p60 power | at most 30% of the 4K120 load | 18.8% on the final netlist with its SPEF (TT) | `scripts/power_ratios` |
+| global route | no overflow | 0 overflow on every layer, 760,345 um | `make flow` |
+| detailed route, DRC, LVS, antennas | clean | router: 0 violations after 5 passes (144 minutes); routing check: 0 violations, shorts and opens; DRC: 0 judged markers on 76 of 378 windows; LVS: pass; antennas not applicable (the kit has no antenna rules), 0 at the router | `signoff run` |
+| static IR drop | at most 2% per rail | 1.31% (9.16 mV) on VDD, 1.15% on VSS | `signoff run` |
+| clocks | tree slew at most 60 ps at TT; port registers within 50 ps of the mean | slew 97.8 ps at TT (128 of 17,265 pins); port skew 162.7 ps at SS, 120.5 at TT, 96.7 at FF, pending | `signoff run` |
+| slew and capacitance | Liberty limits | 0.312 ns at SS against 0.32 ns; 12.6 fF at FF against 23.04 fF | `signoff run` |
+| constraints | `signoff run` in both modes | sdc, constrained and exceptions pass | `signoff run` |
+| logic of the final netlist | `signoff run` | equiv, gatesim (24 items), crossings, structure, size and mutants pass; rtl open as a fault of the command (`tool:` rows in `signoff/pending`); `scripts/sram_clock_gates` passes all 8 SRAMs | `signoff run`, `make own-signoff` |
 
 ## Tools
 
@@ -41,9 +46,11 @@ The project needs the `signoff` command, which is the sign-off of this block: on
 
     make ci
 
-CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 38 minutes on this machine at commit 971fb59 (8 threads for the flow beside 6 for the function checks), 73 minutes at ab7e7dc, run at lower priority beside detailed routing and a clock tree run, 37 minutes at d33293e beside the final stage and a sign-off run, 55 minutes at b193fc4 beside a clock tree stage, clock tree trials and global routing, and 49 minutes at f84527f, alone: more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
+CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 49 minutes on this machine at commit f84527f, alone, and 65 minutes at bbbdfdb, at the lowest priority beside detailed routing on 12 threads: more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
 
-Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage (`flow/eco.tcl`) then swaps cells of the violating paths to their SLVT twins on the routed database, with the parasitics extracted from its wires, and stops if any cell outline or wire changed; it inserts no cell, so hold misses and clock skew are not repaired there. `make signoff` has not yet run to its end in one go. For run `final-5` its parts ran one by one: `make flow NUM_CORES=12` from the cached global route, the whole `signoff run --record` (`runs/signoff.csv`) and `make own-signoff` (xprop, scan shift and power ratios PASS; SLVT check failed on 6 SLVT flops); `make views` was not run for it (it last ran on `final-3`).
+Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage (`flow/eco.tcl`) then swaps cells of the violating paths to their SLVT twins on the routed database, with parasitics extracted in a session of their own, and stops if any cell outline or wire changed. It inserts no cell, so hold misses and clock skew are not repaired there.
+
+`make signoff` has not yet run to its end in one go from a clean checkout. For run `final-6` its parts ran one by one on one build folder: `make flow NUM_CORES=12` from an empty folder to global routing, and later from the cached global route to GDS, then `make views`, the whole `signoff run --record` (`runs/signoff.csv`) and `make own-signoff`, side by side.
 
 ## Own checks
 
