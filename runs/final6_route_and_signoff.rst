@@ -15,7 +15,7 @@ The router's schedule ran pass by pass in one session, as in ``final-5``, and st
     route: pass 4 (7 -1 8 8 32 16 0.950 0 0) left 0 violations in 1.0 min
     detail_route: 0 violations after rows 0 1 2 3 4
 
-The stage took 144 minutes on 12 threads, with a peak of 34.6 GB, where ``final-5`` took 214 minutes and two more passes. The counts after each pass are within 3% of ``final-5``'s. Rows 1 and 2 took about half of ``final-5``'s time. Neither route ran on an idle machine (this one shared it with a CI run at the lowest priority), so the difference is not put down to the flow.
+The stage took 144 minutes on 12 threads, with a peak of 34.6 GB, where ``final-5`` took 214 minutes and two more passes. The counts after each pass are within 3% of ``final-5``'s. Rows 1 and 2 took about half of ``final-5``'s time. This route shared the machine with a CI run at the lowest priority, and what ran beside ``final-5``'s route was not logged, so the difference is not put down to the flow.
 
 ECO and final stages
 --------------------
@@ -84,8 +84,24 @@ The other checks pass in both runs: lock, design, bench, coverage, mutants, gate
 
 The project's own checks (``make own-signoff``) all pass on the final netlist and database: xprop on RTL and netlist, scan shift through all 16 chains, SLVT share 6.52% (6,650 of 101,944 cells; the 6 SLVT flops of ``final-5`` are gone), power ratios 8.6% idle and 18.8% in 1080p60 of the 4K120 load (13.481 mW, TT, with the final SPEF), and each of the 8 SRAMs clocked by a copy of ``cache.unit_gate.icg``. ``make views`` wrote the abstract, netlist, SDC, and Liberty and SPEF for the slow and fast corners, one corner a session.
 
+Hold ECO trial
+--------------
+
+Because the flow's hold figure after routing equals sign-off's, trial ``eco-h1`` used a scratch script (not in the repository) to put hold buffers on a copy of ``5_2_route.odb`` with its extracted SPEF: every endpoint under 5 ps of hold slack in the flow's view and over 30 ps of setup slack got a ``BUFx2_ASAP7_75t_L`` before its pin (``insert_buffer -load_pins``), existing cells were locked around ``detailed_placement``, and the wires of the new cells' nets and of the 800 clock nets with a non-default rule were destroyed before ``global_route -end_incremental`` and ``detailed_route``. The clock nets were included because on the platform's small ``gcd`` design the router, reading such nets back, found spacing violations at their pins and rerouted them and their neighbours anyway.
+
+- 91 endpoints were targeted (35 under 0 ps), none was skipped for setup, no existing cell moved, and 982 nets were left to route.
+- The first try, on 6 threads beside the repeated sign-off run, was killed by the kernel when memory ran out (28 GB for the router alone).
+- On 12 threads, alone, the router's first iteration covered the whole die in 32 minutes, like the first pass of the full route (57 minutes), and ended with 1,790 violations::
+
+      [INFO DRT-0199]   Number of violations = 1790.
+      [INFO DRT-0267] cpu time = 05:49:01, elapsed time = 00:31:57, memory = 32999.23 (MB), peak = 36069.21 (MB)
+
+  The second iteration was at 40% with 1,365 violations after 16 more minutes, and the trial was stopped there, so it gives no timing or DRC result.
+
+So an ECO route of a few dozen cells on this database costs about as much as a fresh route, and more when the clock nets are rerouted with it. Keeping the clock nets' wires, or adding the lost margin at the endpoints that lose hold in routing before detailed routing, are the next things to try. Neither has been run.
+
 What is left
 ------------
 
 - Setup misses by 50.3 ps at SS, at the pose unit's clock gate enables from ``gyro_valid``, and port skew and clock slew fail as in ``final-5``. All three trace to the tree (*Clock arrival by gate depth*), so a tree change and a new route are needed.
-- Hold misses by 3.65 ps at FF on 35 endpoints and by 0.072 ps at TT on one: scan-in pins, D pins of ``cache.gather.fill_word[1]`` and the ``ce_in`` pins of ``cache.gather.bank[0]``. The flow's own report after routing reads the same -3.65 ps and -0.051 ns, so a hold ECO on the routed database can find them. The ECO stage does not insert cells yet.
+- Hold misses by 3.65 ps at FF on 35 endpoints and by 0.072 ps at TT on one: scan-in pins, D pins of ``cache.gather.fill_word[1]`` and the ``ce_in`` pins of ``cache.gather.bank[0]``. The flow's own report after routing reads the same -3.65 ps and -0.051 ns, so a hold ECO on the routed database can find them. The ECO stage does not insert cells, and the trial above did not finish.

@@ -154,6 +154,15 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 0
      - 24,301 after row 0, 2,415 after row 1, 1,183 after row 2, 19 after row 3, 0 after row 4; at sign-off 0 routing violations and 0 judged DRC markers on 76 windows
      - 54% (18,857 um2) after placement; 20,696 um2 (59%), 106,379 instances with 1,637 hold buffers after global route; 101,944 cells and 59.4% on the final database; 583,685 um of wire
+   * - ``eco-h1``
+     - ``final-6``'s routed database and SPEF, hold buffers by a scratch script
+     - ECO detailed routing, stopped in the router's second iteration
+     - n/a
+     - n/a
+     - -3.65 before (91 endpoints under 5 ps targeted, 35 under 0); not measured after
+     - n/a
+     - 1,790 after the router's first iteration (32 min on 12 threads)
+     - 91 buffers added, 982 nets rerouted (800 of them clock nets with a non-default rule)
    * - ``cts-t0``, ``cts-t2``, ``cts-t3``
      - 5e48cf3, beec54f with trial tree arguments, on ``final-6``'s detailed placement
      - clock tree, before repair
@@ -191,4 +200,4 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``final-6``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, and its route and sign-off run in *Route and sign-off of final-6*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, and its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*.
