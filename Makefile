@@ -96,7 +96,7 @@ CTS_KEY   := $(call key,$(DP_KEY),$(call scripts,flow/cts_pre.tcl flow/icg_clone
 GRT_KEY   := $(call key,$(CTS_KEY),$(call scripts,flow/grt_pre.tcl); $(call section,ROUTING))
 ROUTE_ROWS ?=
 ROUTE_KEY := $(call key,$(GRT_KEY),$(call scripts,flow/route_common.tcl flow/detail_route.tcl); echo "rows $(ROUTE_ROWS)")
-ECO_KEY   := $(call key,$(ROUTE_KEY),$(call scripts,flow/eco_parasitics.tcl flow/eco.tcl))
+ECO_KEY   := $(call key,$(ROUTE_KEY),$(call scripts,flow/eco_parasitics.tcl flow/eco_hold.tcl flow/eco.tcl))
 FINAL_KEY := $(call key,$(ECO_KEY),$(call scripts,flow/final_pre.tcl flow/final_post.tcl); $(call section,FINAL))
 VIEWS_KEY := $(call key,$(FINAL_KEY),$(call scripts,flow/views.tcl))
 
@@ -160,11 +160,14 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	touch $@
 
-# Timing ECO on the routed database with its extracted parasitics, then fill
-# (flow/eco.tcl writes the fill stage's database)
+# Timing ECO on the routed database with its extracted parasitics: hold
+# buffers and their routing (flow/eco_hold.tcl), then setup by Vt swap and
+# fill (flow/eco.tcl writes the fill stage's database)
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	$(call stage,eco final views)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_parasitics
+	$(ORFS) run ECO_DATABASE=5_2_route RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_parasitics
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold
+	$(ORFS) run ECO_DATABASE=5_3_eco_hold RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_hold_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_3_eco_hold.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # Extracted from the routed wires by eco_parasitics.tcl and read once for
 # each corner, as the final report reads them.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_hold.spef
 }
 
 puts "eco.tcl: before the ECO"
