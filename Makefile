@@ -46,8 +46,8 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
-	$(MAKE) --no-print-directory own-signoff; own=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	own=0; $(MAKE) --no-print-directory own-signoff || own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
 
 # ============================================================================

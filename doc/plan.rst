@@ -283,7 +283,7 @@ Floorplan
 - The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2, and a 2:1 rectangle of that area is 264.0 x 132.0 um. The core is 264.06 x 132.03 um (4,890 sites by 489 rows) inside a die of 268.38 x 136.35 um.
 - The eight SRAMs stand in one row in the south half as four facing pairs (one MY, one R0, pins toward a shared channel of 15 um that holds the bank registers, since narrower rows beside a macro get no taps). Pairs stand back to back 2 um apart under a hard blockage, so the row is about 200 um long and centred. Its bottom edge is about 12 um above the core edge, which leaves a band for the AXI port registers and the fill data bus. M5 to M7 route over the macros, whose obstructions cover M1 to M4.
 - North of the row's centre sit the gather crossbar and the sampler lanes, so read data travels at most about 100 um. North of the row's east half sit the tags, prefetcher, fetch queue and fill scheduler, near the AR and R pins. The packer sits north of the row's west end, and its output and skid registers sit in the south band under the AXI4-Stream pins. The coordinate generator sits above the sampler. The pose unit and APB registers sit at the west edge next to their pins, with the homography unit between them and the coordinate generator.
-- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. It repairs setup by swapping combinational cells of the violating paths to their SLVT twins, which have the same outline and pin shapes, so no wire moves. A swap is kept only if setup TNS improves, setup WNS does not get worse and hold gets no worse. Flops and clock gates stay LVT. Fill cells go in after the ECO.
+- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. Hold goes first. Every endpoint within 5 ps of a hold miss at SS or FF, and with at least 30 ps of setup slack, gets a ``BUFx2_ASAP7_75t_L`` in front of its pin, placed with every other cell locked. The new nets are routed by one pass of the router's incremental mode, which keeps every other wire, and then by its repair passes at violations, which may move wires near a violation. The stage stops if a violation is left. The ECO then repairs setup by swapping combinational cells of the violating paths to their SLVT twins, which have the same outline and pin shapes, so no wire moves. A swap is kept only if setup TNS improves, setup WNS does not get worse and hold gets no worse. Flops and clock gates stay LVT. Fill cells go in after the ECO.
 - Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps whose M9 shapes are the block's supply pins. SRAM pins on M4 are reached by a macro grid. Static IR drop is at most 2% per rail with 4 mW per SRAM.
 - Pins: both 128-bit interfaces on the south edge in the NoC bridge's order, west to east AXI4-Stream, AR, R, each LSB first (323 pins). Gyro, APB, clocks, resets and test ports on the west edge.
 - Vt mix is LVT for flops, clock buffers and most logic, SLVT at most 35% of cells.
