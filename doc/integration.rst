@@ -39,4 +39,22 @@ The usual sequence is: program the configuration registers, write LOAD, send gyr
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the SDC. Each timing view must be written in a session of its own with one corner loaded. None has been built yet, because the layout has not been routed. Figures that rest on the fakeram SRAM model, which has a single typical Liberty view derated by 10%, are estimates.
+The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the SDC. ``make flow`` writes the GDS (``6_final.gds`` among the flow's results), and ``make views`` writes the others into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``hutia_eis.lef``
+     - abstract of the block, pins and obstructions
+   * - ``hutia_eis.v``
+     - netlist of the final database
+   * - ``hutia_eis.sdc``
+     - constraints of the final database in ``func`` mode
+   * - ``hutia_eis_slow.lib``, ``hutia_eis_fast.lib``
+     - timing models at SS and FF
+   * - ``hutia_eis_slow.spef``, ``hutia_eis_fast.spef``
+     - parasitics of the final database
+
+Each timing view is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The timing models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the top look better than it is. The block is not signed off (see the README), so the views describe a block with open setup and clock items. Figures that rest on the fakeram SRAM model, which has a single typical Liberty view derated by 10%, are estimates.

@@ -154,6 +154,15 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 0
      - 24,301 after row 0, 2,415 after row 1, 1,183 after row 2, 19 after row 3, 0 after row 4; at sign-off 0 routing violations and 0 judged DRC markers on 76 windows
      - 54% (18,857 um2) after placement; 20,696 um2 (59%), 106,379 instances with 1,637 hold buffers after global route; 101,944 cells and 59.4% on the final database; 583,685 um of wire
+   * - ``final-6h``
+     - 5e48cf3; ``final-6`` through detailed routing, then the ECO, final and views stages of 8a6f572 (12 threads) by ``make signoff`` on a clean clone
+     - GDS, views, the whole sign-off run and the own checks, after the hold ECO (see *Hold ECO and make signoff of final-6h*)
+     - -32.77 after the hold buffers, -31.35 after the Vt swaps and in the final report (flow's report), -50.4 at sign-off (SS; +76.3 at TT)
+     - -0.642 after the hold buffers, -0.606 after the Vt swaps
+     - +4.84 after the ECO (SS and FF together), +2.11 in the final report, +4.84 at sign-off (FF, func and shift mode; +12.0 at TT, +17.7 at SS)
+     - 0
+     - ECO route: 2,599 after the incremental pass, 77, 10, 10 and 0 after repair rows 3 to 6; at sign-off 0 routing violations and 0 judged DRC markers
+     - 91 hold buffers; 102,035 cells and 59.4% on the final database; 583,860 um of wire
    * - ``eco-h1``
      - ``final-6``'s routed database and SPEF, hold buffers by a scratch script
      - ECO detailed routing, stopped in the router's second iteration
@@ -200,4 +209,4 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - as ``final-6``
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, and its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*.
