@@ -74,6 +74,12 @@ load_ff = 10.0
 figure = "bench_px_per_kcycle"
 min = 1245
 
+# Outline fixed at RTL freeze: 18,824 um2 placed at 54% in a 2:1 rectangle,
+# 36,594 um2 of die, with row and site rounding on top.
+[[goal]]
+figure = "die_area_um2"
+max = 36650
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
