@@ -266,11 +266,38 @@ Clocks, resets and modes
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is 1 and ``test_mode`` is 1.
 - ``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-stage reset synchronizer in their own domain. ``test_mode`` bypasses both synchronizers. Every other flop has a synchronous reset or none, so all of them can become scan flops.
 - Configuration crosses to ``clk`` as held data qualified by a synchronized request and acknowledge. The held copy is loaded when the request rises and is not cleared by ``presetn``. Status crosses back the same way. The stop bit has its own synchronizer and acts at any time. Each crossing is bounded by ``set_max_delay`` of one core period.
-- Every register bank with an enable sits behind an ICG (through ``hutia_clock_gate``) whose test enable is ``scan_en``. Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted, because a synchronous reset acts only on a clock edge. Whole units are gated off when idle, so that idle power is the pose unit, the APB registers and the ungated clock trunk.
+- Every register bank with an enable sits behind an ICG (through ``hutia_clock_gate``) whose test enable is ``scan_en``. Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted, because a synchronous reset acts only on a clock edge.
 - Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one clock domain. The four reset-synchronizer flops are the only non-scan flops.
-- In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks, and a gate clocked by another gate stays under it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) and clones of 32 put all gates at one depth of the tree, but left the clock network up to nearly 800 gates toggling every cycle, and idle power at 24.5% of the 4K120 load against 15%. Kept under their unit gates, the inner gates' registers are clocked one gate later than their neighbours, which the flow's hold repair makes up for.
-- The tree builder takes every gate's clock pin as a plain sink, so each gate above a register delays it by the gate and its subtree, about 100 to 125 ps at SS. The port registers then fall on both sides of the mean clock arrival that the port budgets count from: the cache's read data registers, two gates deep, about 90 ps after it, and the pose unit's, ungated or one gate deep, 55 to 160 ps before it. Sign-off holds port registers within 50 ps of the mean, which this tree does not meet. Letting the tree builder place gates early by its estimate of the branch below balances the depths, but it costs the cache unit gate's enable about 80 ps of setup and nearly doubles idle power (*Clock arrival by gate depth*).
-- Each SRAM has a clone of its clock gate of its own beside its clock pin, clocked from the tree net of the nearest gate, so the SRAM is on the register tree one gate deep. The aim is an SRAM clock no later than its input registers, whose paths into the SRAM are short. The first routed run still clocked the SRAMs 46 to 146 ps after their address registers at FF, because the nearest gate's tree net can have a distant buffer.
+
+Clock gating
+~~~~~~~~~~~~
+
+``clk`` is gated in two levels. Each large unit (pose unit, homography unit, coordinate generator, source cache, packer) has a unit gate on ``clk``, and every register bank of the unit sits behind a register gate under it, so almost every register is two gates deep. A unit gate is on while its unit has work or holds data: while a frame runs for the units that only work in a frame, and while a sample is taken or integrated for the pose unit. Idle power is then the free clock trunk, the pose unit's timers and the APB registers.
+
+Only a few registers stay nearer the root: the unit enable registers, the reset synchronizers, the pose unit's local time prescaler and gyro timeout counter, which run while idle, the core side of the configuration and status crossings, and the sampler lanes, whose two stages are enabled by their own valid bits. They hold under 400 registers together.
+
+The tree balances the depths: each gate's clock pin is placed early by the delay of the gate and the tree below it, so that every register of ``clk`` is clocked at about the same time, wherever it hangs. Port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port path within 50 ps of it, so the balance is what the port budgets rest on. Two rules follow for the enables:
+
+- The enable of a unit gate comes straight from a register, computed a cycle ahead. Its clock pin is about two gate delays (about 220 ps at SS) earlier than its registers, so it cannot take a path through logic.
+- No clock gate enable of ``clk`` depends combinationally on a port input. A register gate's clock pin is about 110 ps early, and an input arrives 400 or 550 ps into the cycle, so such an enable cannot meet setup. Every input that decides a load goes into a register first, and the logic behind that register decides the enables.
+
+The APB registers are gated the same way on ``pclk``. Their enables decode the APB inputs, which have 2.75 ns of a 5 ns cycle, so the second rule is not needed there.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every AXI4, AXI4-Stream and gyro port is registered at the block's edge, so the registers on port paths are few (about 650) and all are interface registers placed near their pins:
+
+- Gyro: ``gyro_valid`` and ``gyro_data`` are taken into an ingress register, and ``gyro_ready`` comes from a register. The pose unit works from the ingress register.
+- Read address: ``m_axi_ar*`` come from an output register that holds its request until ``m_axi_arready``.
+- Read data: ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast`` and ``m_axi_rvalid`` go into an input register, and ``m_axi_rready`` comes from a register. The cache's unit enable covers the read beats from registered state (reads outstanding, fill buffer occupancy), not from ``m_axi_rvalid``.
+- Stream: ``m_axis_t*`` come from the packer's output register and skid buffer. ``m_axis_tready`` only selects which register loads. The gates of both registers are enabled from registered state.
+
+The ports' own timing is unchanged by this (*hutia-eis interface specification*, Ports), and so is every handshake rule that it states.
+
+Each SRAM has a clock gate of its own inside ``hutia_sram``, on ``clk`` and enabled with the cache's unit gate, so it is one gate deep and clocked no later than its address and data registers, which are two gates deep and whose paths into the SRAM are short.
+
+In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks, and a gate clocked by another gate stays under it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) put all gates at one depth, but left the clock network up to nearly 800 gates toggling every cycle and idle power at 24.5% of the 4K120 load against 15% (run ``final-3``). The tree built without its estimate of each gate's branch (runs up to ``final-6h``) clocked each register later by 100 to 125 ps for each gate above it, which put the port registers on both sides of the mean and failed port skew (*Clock arrival by gate depth*).
 
 Power
 -----
