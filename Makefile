@@ -244,6 +244,7 @@ test-check-floorplan:
 		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/bad_layout.log 2>&1
 	grep -F "south pin 0 is m_axis_tdata[1]" $(FLOW_WORK)/bad_layout.log
 	grep -F "not MY R0" $(FLOW_WORK)/bad_layout.log
+	grep -F "die aspect" $(FLOW_WORK)/bad_layout.log
 
 # The placement gate must reject a name that matches nothing and a damaged
 # copy of the placed database.

@@ -278,8 +278,8 @@ Only a few registers stay nearer the root: the unit enable registers, the reset 
 
 The tree balances the depths: each gate's clock pin is placed early by the delay of the gate and the tree below it, so that every register of ``clk`` is clocked at about the same time, wherever it hangs. Port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port path within 50 ps of it, so the balance is what the port budgets rest on. Two rules follow for the enables:
 
-- The enable of a unit gate comes straight from a register, computed a cycle ahead. Its clock pin is about two gate delays (about 220 ps at SS) earlier than its registers, so it cannot take a path through logic.
-- No clock gate enable of ``clk`` depends combinationally on a port input. A register gate's clock pin is about 110 ps early, and an input arrives 400 or 550 ps into the cycle, so such an enable cannot meet setup. Every input that decides a load goes into a register first, and the logic behind that register decides the enables.
+- The enable of a unit gate comes straight from a register, computed a cycle ahead. Its clock pin is about two gate delays (about 220 ps at SS) earlier than its registers, which leaves about 590 ps for the enable. The unit gate is split into clones across the unit, so most of that goes into the enable's own wire and buffers, and the logic behind the cache's unit enable missed setup by 361 ps in a tree trial.
+- No clock gate enable of ``clk`` depends combinationally on a port input. A register gate's clock pin is about 110 ps early, so an enable from an AXI input (400 ps) has about 400 ps left and one from the gyro port (550 ps) about 250 ps, before any logic. The pose unit's gates missed by 50 ps on ``gyro_valid`` in run ``final-6h``. Every input that decides a load goes into a register first, and the logic behind that register decides the enables.
 
 The APB registers are gated the same way on ``pclk``. Their enables decode the APB inputs, which have 2.75 ns of a 5 ns cycle, so the second rule is not needed there.
 
@@ -307,7 +307,7 @@ The standard-cell power at idle (no frame, gyro integrating) must be at most 15%
 Floorplan
 ---------
 
-- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2, and a 2:1 rectangle of that area is 264.0 x 132.0 um. The core is 264.06 x 132.03 um (4,890 sites by 489 rows) inside a die of 268.38 x 136.35 um.
+- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
 - The eight SRAMs stand in one row in the south half as four facing pairs (one MY, one R0, pins toward a shared channel of 15 um that holds the bank registers, since narrower rows beside a macro get no taps). Pairs stand back to back 2 um apart under a hard blockage, so the row is about 200 um long and centred. Its bottom edge is about 12 um above the core edge, which leaves a band for the AXI port registers and the fill data bus. M5 to M7 route over the macros, whose obstructions cover M1 to M4.
 - North of the row's centre sit the gather crossbar and the sampler lanes, so read data travels at most about 100 um. North of the row's east half sit the tags, prefetcher, fetch queue and fill scheduler, near the AR and R pins. The packer sits north of the row's west end, and its output and skid registers sit in the south band under the AXI4-Stream pins. The coordinate generator sits above the sampler. The pose unit and APB registers sit at the west edge next to their pins, with the homography unit between them and the coordinate generator.
 - Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. Hold goes first. Every endpoint within 5 ps of a hold miss at SS or FF, and with at least 30 ps of setup slack, gets a ``BUFx2_ASAP7_75t_L`` in front of its pin, placed with every other cell locked. The new nets are routed by one pass of the router's incremental mode, which keeps every other wire, and then by its repair passes at violations, which may move wires near a violation. The stage stops if a violation is left. The ECO then repairs setup by swapping combinational cells of the violating paths to their SLVT twins, which have the same outline and pin shapes, so no wire moves. A swap is kept only if setup TNS improves, setup WNS does not get worse and hold gets no worse. Flops and clock gates stay LVT. Fill cells go in after the ECO.

@@ -35,11 +35,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_DRIVER_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_DRIVER_FAST)
 
 # FLOORPLAN
-# Core 4890 sites by 489 rows (264.06 x 132.03 um), which puts the placed
-# design at 54% utilization. It starts 2.16 um inside the die so that rows,
-# M4 tracks and the site grid share the core origin.
-export DIE_AREA  = 0 0 268.38 136.35
-export CORE_AREA = 2.16 2.16 266.22 134.19
+# The die is the frozen 2:1 outline that integration sees. The core inside
+# it, 4930 sites by 485 rows (266.22 x 130.95 um, 34,862 um2), holds the
+# placed design at 54% utilization. It starts 2.16 um inside the die so that
+# rows, M4 tracks and the site grid share the core origin.
+export DIE_AREA  = 0 0 270.54 135.27
+export CORE_AREA = 2.16 2.16 268.38 133.11
 
 # Pins placed at floorplan, so the flow's own IO placement steps are skipped
 export FOOTPRINT_TCL      = $(HUTIA_FLOW)/pins.tcl

@@ -9,6 +9,7 @@ foreach name {CHECK_ODB CHECK_CONFIG} {
 set target_utilization 54.0
 set utilization_tolerance 2.0
 set target_aspect 2.0
+set frozen_core_area 34859.0
 set sram_master fakeram_256x64
 set sram_count 8
 set channel_width 15.0
@@ -71,9 +72,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
-  fail [format "core aspect %.3f, target %.1f" $aspect $target_aspect]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - $target_aspect) > 0.001 * $target_aspect} {
+  fail [format "die aspect %.3f, target %.1f" $aspect $target_aspect]
+}
+if {$core_width * $core_height < $frozen_core_area} {
+  fail [format "core area %.0f um2, below the frozen %.0f um2" [expr {$core_width * $core_height}] $frozen_core_area]
 }
 
 set area 0.0
@@ -98,7 +104,7 @@ if {[info exists ::env(CHECK_SKIP_UTILIZATION)] && $::env(CHECK_SKIP_UTILIZATION
 } elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "utilization %.1f%%, target %.0f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
 }
-puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" $core_width $core_height $aspect $utilization]
+puts [format "check_floorplan: die %.2f x %.2f um, aspect %.3f, core %.2f x %.2f um, utilization %.1f%%" $die_width $die_height $aspect $core_width $core_height $utilization]
 
 # SRAM ROW
 set srams {}

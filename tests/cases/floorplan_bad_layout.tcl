@@ -1,5 +1,6 @@
-# Swaps two south pins and turns the first SRAM to R0 in a copy of the placed
-# database, which check_floorplan.tcl must reject.
+# Swaps two south pins, turns the first SRAM to R0 and makes the die 2 um
+# taller in a copy of the placed database, which check_floorplan.tcl must
+# reject.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
@@ -26,5 +27,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set die [$block getDieArea]
+set taller [odb::Rect]
+$taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 2 * [$block getDbUnitsPerMicron]}]
+$block setDieArea $taller
 
 write_db $::env(BAD_ODB)
