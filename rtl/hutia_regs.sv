@@ -218,11 +218,24 @@ module hutia_regs
       stop_bit <= access_data[1];
   end
 
+  logic stop_synced;
+
   hutia_sync stop_sync (
     .clk(clk),
     .d  (stop_bit),
-    .q  (stop)
+    .q  (stop_synced)
   );
+
+  // Core copy of stop
+  // This is the only copy the core reads. It is stopped from reset until the
+  // synchronized bit has been seen, so no frame, row or read starts on a value
+  // from before the reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      stop <= 1'b1;
+    else
+      stop <= stop_synced;
+  end
 
   // REQUEST CROSSING, PCLK SIDE
   // The held copy has no reset, so an APB reset never changes data the core
@@ -266,18 +279,29 @@ module hutia_regs
   // A request is claimed as soon as it is seen and is carried out even if an
   // APB reset withdraws it. The busy line keeps PENDING set meanwhile, so the
   // held copy cannot be reloaded under the core.
-  logic request_sync;
-  logic request_ack;
-  logic request_busy;
-  logic claimed;
-  logic acknowledge;
-  logic core_config_clk;
+  logic       request_synced;
+  logic [1:0] request_delay;
+  logic       request_sync;
+  logic       request_ack;
+  logic       request_busy;
+  logic       claimed;
+  logic       acknowledge;
+  logic       core_config_clk;
 
   hutia_sync request_sync_stage (
     .clk(clk),
     .d  (request),
-    .q  (request_sync)
+    .q  (request_synced)
   );
+
+  // The request takes two registers more than the stop level, which takes
+  // one. A synchronizer may resolve a cycle late, so a START written together
+  // with a change of STOP still meets the new stop value.
+  always_ff @(posedge clk) begin
+    request_delay <= {request_delay[0], request_synced};
+  end
+
+  assign request_sync = request_delay[1];
 
   hutia_sync #(
     .WIDTH(2)

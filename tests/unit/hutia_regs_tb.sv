@@ -52,6 +52,20 @@ module hutia_regs_tb;
     if (frame_start)
       frame_starts++;
 
+  // A synchronizer that resolves late takes a new level one edge later. The
+  // first stage of the stop synchronizer keeps its old value over one edge.
+  logic late_stop = 0;
+  int   starts_before;
+
+  always @(dut.stop_bit) begin
+    if (late_stop) begin
+      force dut.stop_sync.stage1 = !dut.stop_bit;
+      @(posedge clk);
+      #1;
+      release dut.stop_sync.stage1;
+    end
+  end
+
   initial begin
     #200ms;
     $display("ERROR watchdog");
@@ -389,6 +403,20 @@ module hutia_regs_tb;
         if (!apb_reset_n) fail("transfer completed during reset");
       end
     join
+
+    // START AND STOP TOGETHER WITH A LATE STOP SYNCHRONIZER
+    frame_ready = 1;
+    write_ok(12'h000, 32'h0);
+    wait_not_pending();
+    starts_before = frame_starts;
+    late_stop = 1;
+    write_ok(12'h000, 32'h3);
+    late_stop = 0;
+    #100000;
+    if (frame_starts != starts_before) fail("START taken beside a STOP that crossed a cycle late");
+    write_ok(12'h000, 32'h0);
+    wait_not_pending();
+    if (frame_starts != starts_before + 1) fail("START not taken after STOP fell");
 
     $display("regs: %0d frame starts, %0d errors", frame_starts, errors);
     if (errors == 0)
