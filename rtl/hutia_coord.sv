@@ -61,12 +61,23 @@ module hutia_coord
   localparam int TAG_FRAME = 0;
 
   // UNIT CLOCK GATE
+  // The enable is registered, so the clock follows the unit's work one cycle
+  // late. Row terms are taken only while the clock runs, and the cycle in
+  // which they first wait turns it on.
   logic unit_busy;
+  logic unit_enable;
   logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      unit_enable <= 1'b0;
+    else
+      unit_enable <= unit_busy || terms_valid;
+  end
 
   hutia_clock_gate unit_gate (
     .clk        (clk),
-    .enable     (unit_busy || terms_valid || !reset_n),
+    .enable     (unit_enable || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (unit_clk)
   );
@@ -106,7 +117,7 @@ module hutia_coord
   assign point_end = point_index == last_point_index;
   assign point_take = row_valid && !carry_pending && divider_ready;
   assign point_advance = point_take && !point_end;
-  assign terms_ready = !row_valid || (point_take && point_end);
+  assign terms_ready = unit_enable && (!row_valid || (point_take && point_end));
   assign row_load = terms_valid && terms_ready;
 
   always_ff @(posedge unit_clk) begin

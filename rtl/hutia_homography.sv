@@ -144,21 +144,42 @@ module hutia_homography
       saturate_s24 = value[31] ? 24'h800000 : 24'h7FFFFF;
   endfunction
 
-  // CONTROL
+  // UNIT CLOCK GATE
+  // The unit clock runs while a row job waits, a row is computed or terms are
+  // held. A job is taken only while the clock runs, so it waits one cycle
+  // after waking the unit.
   typedef enum logic [1:0] {S_IDLE, S_RUN, S_HOLD} state_t;
 
-  state_t     state;
+  state_t state;
+  logic   unit_enable;
+  logic   unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      unit_enable <= 1'b0;
+    else
+      unit_enable <= row_valid || state != S_IDLE || terms_valid;
+  end
+
+  hutia_clock_gate unit_gate (
+    .clk        (clk),
+    .enable     (unit_enable || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (unit_clk)
+  );
+
+  // CONTROL
   logic [6:0] step;
   logic       accept;
   logic       finished;
   logic       load_output;
 
-  assign row_ready = state == S_IDLE;
+  assign row_ready = state == S_IDLE && unit_enable;
   assign accept = row_valid && row_ready;
   assign finished = (state == S_RUN && step == PROGRAM_END) || state == S_HOLD;
   assign load_output = finished && (!terms_valid || terms_ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset_n) begin
       state <= S_IDLE;
       terms_valid <= 1'b0;
@@ -183,21 +204,21 @@ module hutia_homography
   logic output_clk;
 
   hutia_clock_gate datapath_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (state == S_RUN || accept || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (datapath_clk)
   );
 
   hutia_clock_gate job_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (accept || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (job_clk)
   );
 
   hutia_clock_gate output_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (load_output || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
@@ -349,7 +370,7 @@ module hutia_homography
   logic acc_clk;
 
   hutia_clock_gate acc_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     ((state == S_RUN && retire_op.a != A_NONE) || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (acc_clk)
@@ -375,7 +396,7 @@ module hutia_homography
     assign saturated[d] = result;
 
     hutia_clock_gate result_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (write_dest == dest_t'(5'(d)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (result_clk)
@@ -402,7 +423,7 @@ module hutia_homography
     assign g[i] = g_reg;
 
     hutia_clock_gate g_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (write_dest == dest_t'(5'(D_G0) + 5'(i)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (g_clk)
@@ -424,7 +445,7 @@ module hutia_homography
     assign projection[i] = result;
 
     hutia_clock_gate projection_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (write_dest == dest_t'(5'(D_AU) + 5'(i)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (projection_clk)

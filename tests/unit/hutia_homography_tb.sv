@@ -78,6 +78,11 @@ module hutia_homography_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  int idle_edges = 0;
+
+  always @(posedge dut.unit_clk)
+    idle_edges++;
+
   // Inputs change 0.1 ns after the edge so that the gated clocks inside the
   // unit never race the bench.
   always @(posedge clk)
@@ -85,7 +90,9 @@ module hutia_homography_tb;
 
   // JOB DRIVER
   // A configuration line waits until the unit has drained, since the unit
-  // reads the configuration while it computes.
+  // reads the configuration while it computes. The unit is drained once every
+  // accepted row has left as terms. row_ready is no sign of it, because it
+  // stays 0 while the unit clock is off.
   initial begin
     string       path;
     int          file;
@@ -119,7 +126,7 @@ module hutia_homography_tb;
                          values[4], values[5], values[6], values[7], values[8], values[9]);
         if (fields != 10)
           $fatal(1, "UNIT FAIL: bad configuration line");
-        while (expected.size() != 0 || !row_ready || terms_valid)
+        while (expected.size() != 0 || terms_valid)
           @(posedge clk);
         #0.1;
         configuration.qref_w = values[0];
@@ -175,6 +182,13 @@ module hutia_homography_tb;
       @(posedge clk);
     if (terms_valid) begin
       $display("ERROR: terms without a row job");
+      errors++;
+    end
+    idle_edges = 0;
+    repeat (200)
+      @(posedge clk);
+    if (idle_edges != 0) begin
+      $display("ERROR: unit clock ran %0d edges while idle", idle_edges);
       errors++;
     end
     $display("homography: %0d rows sent, %0d checked, %0d errors, longest job to terms %0d cycles",
