@@ -51,7 +51,6 @@ module hutia_packer
     logic [BEAT_BITS-1:0] data;
   } beat_t;
 
-  logic                       control_clk;
   logic [SAMPLER_LATENCY-1:0] valid_delay;
   logic [3:0]                 flags_delay [SAMPLER_LATENCY];
   logic [POINTER_BITS:0]      write_pointer;
@@ -62,34 +61,68 @@ module hutia_packer
   beat_t                      output_beat;
   beat_t                      skid_beat;
 
-  // UNIT CLOCK GATE
-  logic buffer_empty;
-  logic unit_active;
-
-  assign buffer_empty = write_pointer == read_pointer;
-  assign unit_active = tap_valid || (|valid_delay) || !buffer_empty || output_full || skid_full || credit_return || frame_done;
-
-  hutia_clock_gate control_gate (
-    .clk        (clk),
-    .enable     (unit_active || !reset_n),
-    .test_enable(scan_en),
-    .gated_clk  (control_clk)
-  );
-
   // FLAG DELAY
   // The flags travel beside the sampler pipeline so that they meet its results.
-  always_ff @(posedge control_clk) begin
+  // Like the sampler lanes, this stage sits outside the unit gate, because a
+  // gather result arrives without notice.
+  always_ff @(posedge clk) begin
     if (!reset_n)
       valid_delay <= '0;
     else
       valid_delay <= {valid_delay[SAMPLER_LATENCY-2:0], tap_valid};
   end
 
-  always_ff @(posedge control_clk) begin
-    flags_delay[0] <= {tap_frame_last, tap_row_last, tap_frame_first, tap_chroma};
-    for (int stage = 1; stage < SAMPLER_LATENCY; stage++)
-      flags_delay[stage] <= flags_delay[stage-1];
+  for (genvar stage = 0; stage < SAMPLER_LATENCY; stage++) begin : gen_flags
+    logic       flags_clk;
+    logic       flags_enable;
+    logic [3:0] flags_in;
+    logic [3:0] flags;
+
+    if (stage == 0) begin : first
+      assign flags_enable = tap_valid;
+      assign flags_in = {tap_frame_last, tap_row_last, tap_frame_first, tap_chroma};
+    end else begin : later
+      assign flags_enable = valid_delay[stage-1];
+      assign flags_in = flags_delay[stage-1];
+    end
+
+    hutia_clock_gate flags_gate (
+      .clk        (clk),
+      .enable     (flags_enable),
+      .test_enable(scan_en),
+      .gated_clk  (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      flags <= flags_in;
+    end
+
+    assign flags_delay[stage] = flags;
   end
+
+  // UNIT CLOCK GATE
+  // A group two cycles from the buffer turns the unit clock on in time for
+  // its push. Every other change follows from a group in the buffer or a beat
+  // in the output register.
+  logic buffer_empty;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign buffer_empty = write_pointer == read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      unit_enable <= 1'b0;
+    else
+      unit_enable <= (|valid_delay) || !buffer_empty || output_full;
+  end
+
+  hutia_clock_gate unit_gate (
+    .clk        (clk),
+    .enable     (unit_enable || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (unit_clk)
+  );
 
   // INPUT BUFFER
   // Credits bound the gathers in flight, so a push never finds the buffer full.
@@ -110,7 +143,7 @@ module hutia_packer
     group_t stored;
 
     hutia_clock_gate entry_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (push && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(entry)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
@@ -131,7 +164,7 @@ module hutia_packer
   assign beat_end = head.chroma ? position == POSITION_BITS'(CHROMA_GROUPS - 1) : position == POSITION_BITS'(LUMA_GROUPS - 1);
   assign pop = !buffer_empty && (!beat_end || !skid_full);
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -161,7 +194,7 @@ module hutia_packer
   end
 
   hutia_clock_gate assembly_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (pop && !beat_end),
     .test_enable(scan_en),
     .gated_clk  (assembly_clk)
@@ -176,7 +209,7 @@ module hutia_packer
       beat_first <= head.frame_first;
   end
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset_n)
       position <= '0;
     else if (pop)
@@ -190,66 +223,76 @@ module hutia_packer
   assign completed.user = {head.chroma, beat_first};
   assign completed.data = head.chroma ? {head_chroma, assembly[ASSEMBLY_BITS-1:LUMA_BITS]} : {head_luma, assembly};
 
-  // OUTPUT SKID BUFFER
+  // OUTPUT AND SKID REGISTERS
   // A beat is taken in only while the skid entry is free, which keeps
   // m_axis_tready off the pop path. Beats come at most every second cycle,
-  // so this costs no rate.
+  // so this costs no rate. Both gates open on registered state alone, and
+  // m_axis_tready only selects what the output and skid registers load.
   logic load;
   logic handshake;
-  logic output_from_new;
-  logic output_from_skid;
-  logic skid_from_new;
+  logic take_skid;
+  logic take_new;
   logic output_clk;
   logic skid_clk;
 
   assign load = pop && beat_end;
   assign handshake = output_full && m_axis_tready;
-  assign output_from_new = load && (!output_full || handshake);
-  assign output_from_skid = handshake && skid_full;
-  assign skid_from_new = load && output_full && !handshake;
+  assign take_skid = skid_full && m_axis_tready;
+  assign take_new = load && (!output_full || m_axis_tready);
 
   hutia_clock_gate output_gate (
-    .clk        (clk),
-    .enable     (output_from_new || output_from_skid || !reset_n),
+    .clk        (unit_clk),
+    .enable     (output_full || load || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   hutia_clock_gate skid_gate (
-    .clk        (clk),
-    .enable     (skid_from_new),
+    .clk        (unit_clk),
+    .enable     (skid_full || (load && output_full) || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );
 
   // The marks are reset so that no stream output is unknown after reset
   always_ff @(posedge output_clk) begin
-    output_beat.data <= output_from_skid ? skid_beat.data : completed.data;
+    if (take_skid)
+      output_beat.data <= skid_beat.data;
+    else if (take_new)
+      output_beat.data <= completed.data;
     if (!reset_n) begin
+      output_full <= 1'b0;
       output_beat.frame_last <= 1'b0;
       output_beat.last <= 1'b0;
       output_beat.user <= '0;
     end else begin
-      output_beat.frame_last <= output_from_skid ? skid_beat.frame_last : completed.frame_last;
-      output_beat.last <= output_from_skid ? skid_beat.last : completed.last;
-      output_beat.user <= output_from_skid ? skid_beat.user : completed.user;
+      output_full <= load || skid_full || (output_full && !m_axis_tready);
+      if (take_skid) begin
+        output_beat.frame_last <= skid_beat.frame_last;
+        output_beat.last <= skid_beat.last;
+        output_beat.user <= skid_beat.user;
+      end else if (take_new) begin
+        output_beat.frame_last <= completed.frame_last;
+        output_beat.last <= completed.last;
+        output_beat.user <= completed.user;
+      end
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= completed;
+    if (!skid_full)
+      skid_beat <= completed;
+    if (!reset_n)
+      skid_full <= 1'b0;
+    else
+      skid_full <= (skid_full || (load && output_full)) && !m_axis_tready;
   end
 
-  always_ff @(posedge control_clk) begin
-    if (!reset_n) begin
-      output_full <= 1'b0;
-      skid_full <= 1'b0;
+  always_ff @(posedge unit_clk) begin
+    if (!reset_n)
       frame_done <= 1'b0;
-    end else begin
-      output_full <= load || skid_full || (output_full && !handshake);
-      skid_full <= (skid_full && !handshake) || skid_from_new;
+    else
       frame_done <= handshake && output_beat.frame_last;
-    end
   end
 
   assign m_axis_tvalid = output_full;
@@ -258,11 +301,19 @@ module hutia_packer
   assign m_axis_tuser = output_beat.user;
 
   // IDLE
+  // cache_quiet describes the cache a cycle earlier, so it is trusted only
+  // once stop was also set in that cycle. Otherwise a gather or read issued
+  // in the cycle before stop rose could be missed.
+  logic stop_before;
+
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
+      stop_before <= 1'b1;
       idle <= 1'b0;
-    else
-      idle <= stop && cache_quiet && !tap_valid && !(|valid_delay) && buffer_empty && !output_full && !skid_full;
+    end else begin
+      stop_before <= stop;
+      idle <= stop && stop_before && cache_quiet && !tap_valid && !(|valid_delay) && buffer_empty && !output_full && !skid_full;
+    end
   end
 
 endmodule

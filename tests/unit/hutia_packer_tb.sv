@@ -42,6 +42,11 @@ module hutia_packer_tb;
 
   always #500 clk = ~clk;
 
+  int idle_edges = 0;
+
+  always @(posedge dut.unit_clk)
+    idle_edges++;
+
   initial begin
     #20ms;
     $display("ERROR watchdog");
@@ -176,6 +181,18 @@ module hutia_packer_tb;
     if (idle) fail("idle while the cache is busy");
     stop = 0;
 
+    // cache_quiet is a cycle old, so it counts only from the cycle after stop
+    cache_quiet = 1;
+    repeat (3) @(negedge clk);
+    stop = 1;
+    @(negedge clk);
+    if (idle) fail("idle from a quiet flag taken before stop");
+    @(negedge clk);
+    if (!idle) fail("not idle a cycle after stop with the cache quiet");
+    stop = 0;
+    cache_quiet = 0;
+    repeat (2) @(negedge clk);
+
     // IDLE WAITS FOR A BEAT HELD BY BACKPRESSURE
     next_group = 0;
     accepted = 0;
@@ -214,6 +231,12 @@ module hutia_packer_tb;
     send_groups(GROUPS);
     wait_beats(BEATS);
     if (frames_done != frame_end.size()) fail($sformatf("%0d frame_done pulses after reset", frames_done));
+
+    // UNIT CLOCK QUIET ONCE DRAINED
+    repeat (5) @(negedge clk);
+    idle_edges = 0;
+    repeat (100) @(negedge clk);
+    if (idle_edges != 0) fail($sformatf("unit clock ran %0d edges while idle", idle_edges));
 
     $display("packer lanes %0d mode %0d: %0d beats, %0d frames, %0d errors", LANES, start_mode, accepted, frames_done, errors);
     if (errors == 0)
