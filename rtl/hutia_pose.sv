@@ -152,6 +152,7 @@ module hutia_pose
   logic [5:0]  step;
   logic        row_mode;
   logic        accept;
+  logic        sample_arrived;
   logic        row_pending;
   logic        start_row;
   logic        push;
@@ -172,7 +173,6 @@ module hutia_pose
   logic        release_by_time;
   logic        release_fresh;
 
-  logic [15:0] sample_ts;
   logic        have_sample;
   logic [5:0]  history_count;
   logic        found;                      // an entry at or before t(y) was seen
@@ -188,9 +188,63 @@ module hutia_pose
   logic [23:0] row_q [4];
   logic [23:0] even_q [4];
 
+  // GYRO INGRESS
+  // gyro_valid and gyro_data only load the ingress register and gyro_ready,
+  // and never reach a gate enable. The register is clocked only while
+  // gyro_ready is 1, so it holds its sample through the integration. Its
+  // valid bit stays set until gyro_ready returns, which is why a sample
+  // counts as new only in the cycle after a ready cycle.
+  logic        ingress_clk;
+  logic        ingress_valid;
+  logic        ready_last;
+  logic [15:0] rate_x;
+  logic [15:0] rate_y;
+  logic [15:0] rate_z;
+  logic [15:0] sample_ts;
+  logic [15:0] dt;
+
   assign accept = gyro_ready && gyro_valid;
+  assign sample_arrived = ingress_valid && ready_last;
+
+  hutia_clock_gate ingress_gate (
+    .clk        (clk),
+    .enable     (gyro_ready || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk) begin
+    if (!reset_n)
+      ingress_valid <= 1'b0;
+    else
+      ingress_valid <= gyro_valid;
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (gyro_valid) begin
+      rate_x <= gyro_data[15:0];
+      rate_y <= gyro_data[31:16];
+      rate_z <= gyro_data[47:32];
+      sample_ts <= gyro_data[63:48];
+    end
+  end
+
+  assign dt = have_sample ? sample_ts - newest_ts : 16'd0;
+
+  // A sample handshake still wins over a row that has just become ready,
+  // because gyro_ready is decided a cycle ahead and a row waits for it to fall.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gyro_ready <= 1'b0;
+      ready_last <= 1'b0;
+    end else begin
+      gyro_ready <= state_next == S_IDLE && !row_pending && !accept;
+      ready_last <= gyro_ready;
+    end
+  end
+
   assign row_pending = busy && !rows_done && !stop && !row_valid && (next_chroma || (release_fresh && (release_by_gyro || release_by_time)));
-  assign start_row = state == S_IDLE && !accept && row_pending;
+  assign start_row = state == S_IDLE && !gyro_ready && !sample_arrived && row_pending;
   assign program_done = state == S_PROGRAM && step == PROGRAM_END;
   assign push = program_done && !row_mode;
   assign emit_even = state == S_EMIT && !row_chroma && !row_index[0];
@@ -200,7 +254,7 @@ module hutia_pose
     state_next = state;
     case (state)
       S_IDLE: begin
-        if (accept)
+        if (sample_arrived)
           state_next = S_PROGRAM;
         else if (start_row && !next_chroma && release_by_gyro)
           state_next = S_SCAN;
@@ -225,16 +279,11 @@ module hutia_pose
     endcase
   end
 
-  // A sample handshake in the same cycle still wins over a row that has just
-  // become ready, because gyro_ready is registered one cycle ahead.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       state <= S_IDLE;
-      gyro_ready <= 1'b0;
-    end else begin
+    else
       state <= state_next;
-      gyro_ready <= state_next == S_IDLE && !row_pending;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -246,9 +295,8 @@ module hutia_pose
       row_valid <= 1'b0;
   end
 
-  // CLOCK GATES
+  // REGISTER CLOCK GATES
   logic datapath_clk;
-  logic sample_clk;
   logic history_clk;
   logic newest_clk;
   logic frame_clk;
@@ -261,16 +309,9 @@ module hutia_pose
 
   hutia_clock_gate datapath_gate (
     .clk        (clk),
-    .enable     (state != S_IDLE || accept || start_row || !reset_n),
+    .enable     (state != S_IDLE || sample_arrived || start_row || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (datapath_clk)
-  );
-
-  hutia_clock_gate sample_gate (
-    .clk        (clk),
-    .enable     (accept || !reset_n),
-    .test_enable(scan_en),
-    .gated_clk  (sample_clk)
   );
 
   hutia_clock_gate history_gate (
@@ -322,21 +363,6 @@ module hutia_pose
     .gated_clk  (entry_b_clk)
   );
 
-  // SAMPLE INGRESS
-  logic [15:0] rate_x;
-  logic [15:0] rate_y;
-  logic [15:0] rate_z;
-  logic [15:0] dt;
-
-  always_ff @(posedge sample_clk) begin
-    rate_x <= gyro_data[15:0];
-    rate_y <= gyro_data[31:16];
-    rate_z <= gyro_data[47:32];
-    sample_ts <= gyro_data[63:48];
-  end
-
-  assign dt = have_sample ? sample_ts - newest_ts : 16'd0;
-
   // GYRO TIMEOUT AND LOCAL TIME
   // The quiet counter stops once the gyro has timed out, so an idle engine
   // without samples only runs the tick prescaler.
@@ -350,20 +376,20 @@ module hutia_pose
 
   hutia_clock_gate quiet_gate (
     .clk        (clk),
-    .enable     (!quiet_expired || accept || !reset_n),
+    .enable     (!quiet_expired || sample_arrived || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (quiet_clk)
   );
 
   always_ff @(posedge quiet_clk) begin
-    if (!reset_n || accept)
+    if (!reset_n || sample_arrived)
       quiet_cycles <= '0;
     else
       quiet_cycles <= quiet_cycles + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || accept)
+    if (!reset_n || sample_arrived)
       timed_out <= 1'b0;
     else
       timed_out <= quiet_expired;
@@ -373,7 +399,7 @@ module hutia_pose
   assign tick = prescaler_next >= {1'b0, configuration.tick_cycles};
 
   always_ff @(posedge clk) begin
-    if (!reset_n || accept || tick)
+    if (!reset_n || sample_arrived || tick)
       prescaler <= '0;
     else
       prescaler <= prescaler_next[15:0];
@@ -381,7 +407,7 @@ module hutia_pose
 
   hutia_clock_gate local_gate (
     .clk        (clk),
-    .enable     (tick || accept || !reset_n),
+    .enable     (tick || sample_arrived || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (local_clk)
   );
@@ -389,8 +415,8 @@ module hutia_pose
   always_ff @(posedge local_clk) begin
     if (!reset_n)
       local_time <= '0;
-    else if (accept)
-      local_time <= gyro_data[63:48];
+    else if (sample_arrived)
+      local_time <= sample_ts;
     else
       local_time <= local_time + 1'b1;
   end
@@ -617,7 +643,7 @@ module hutia_pose
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign row_entry = state == S_DIVIDE && step == 6'd15;
-  assign program_entry = accept || start_row || state == S_DECIDE || row_entry;
+  assign program_entry = sample_arrived || start_row || state == S_DECIDE || row_entry;
   assign step_ahead = step + 1'b1;
   assign retire_ahead = micro(step_ahead - 6'(LATENCY), row_mode);
 
@@ -625,7 +651,7 @@ module hutia_pose
     step_next = step_ahead;
     row_mode_next = row_mode;
     issue_next = micro(step_ahead, row_mode);
-    if (accept) begin
+    if (sample_arrived) begin
       step_next = '0;
       row_mode_next = 1'b0;
       issue_next = FIRST_INTEGRATION_OP;

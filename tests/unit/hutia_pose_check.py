@@ -99,7 +99,7 @@ def main():
                     seen["ts_wrapped"] += 1
             pose.integrate(tuple(values))
             last_accept = cycle
-            local.restart(cycle + 1, values[3])
+            local.restart(cycle + 2, values[3])
             seen["samples"] += 1
         elif kind == "R":
             index, chroma, first, last = values[0:4]

@@ -203,9 +203,15 @@ module hutia_pose_tb;
   // the unit integrates nothing, because the gain is read during integration.
   task automatic configure(input int scenario);
     int lead;
+    int ready_edges;
     hold_gyro = 1'b1;
-    while (gyro_valid || !gyro_ready)
+    // The bench reads gyro_ready as it was before the edge, so a sample taken
+    // at the last edge is only ruled out once ready is seen at two edges.
+    ready_edges = 0;
+    while (ready_edges < 2) begin
       @(posedge clk);
+      ready_edges = gyro_valid || !gyro_ready ? 0 : ready_edges + 1;
+    end
     #0.1;
     configuration.gyro_gain = $urandom_range(0, 3) == 0 ? 23'h7FFFFF : 23'($urandom_range(0, 23'h7FFFFF));
     if ($urandom_range(0, 3) == 0)
