@@ -243,6 +243,47 @@ module hutia_pose
     end
   end
 
+  // FRAME EVENTS
+  // The frame pulses are registered before use, so the unit enable can see
+  // them a cycle ahead.
+  logic start_event;
+  logic done_event;
+  logic error_event;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_event <= 1'b0;
+      done_event <= 1'b0;
+      error_event <= 1'b0;
+    end else begin
+      start_event <= frame_start;
+      done_event <= frame_done;
+      error_event <= read_error;
+    end
+  end
+
+  // UNIT CLOCK GATE
+  // A released row first shows on the free release flags. It starts a cycle
+  // later, once gyro_ready has fallen, and the unit enable rises in that
+  // same cycle, so a starting row always finds the unit gate open.
+  logic unit_enable;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      unit_enable <= 1'b0;
+    else
+      unit_enable <= state_next != S_IDLE || state == S_EMIT || row_valid || row_pending
+                     || frame_start || frame_done || read_error;
+  end
+
+  hutia_clock_gate unit_gate (
+    .clk        (clk),
+    .enable     (unit_enable || ingress_valid || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (unit_clk)
+  );
+
   assign row_pending = busy && !rows_done && !stop && !row_valid && (next_chroma || (release_fresh && (release_by_gyro || release_by_time)));
   assign start_row = state == S_IDLE && !gyro_ready && !sample_arrived && row_pending;
   assign program_done = state == S_PROGRAM && step == PROGRAM_END;
@@ -279,14 +320,14 @@ module hutia_pose
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset_n)
       state <= S_IDLE;
     else
       state <= state_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset_n)
       row_valid <= 1'b0;
     else if (state == S_EMIT)
@@ -308,56 +349,56 @@ module hutia_pose
   logic entry_b_clk;
 
   hutia_clock_gate datapath_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (state != S_IDLE || sample_arrived || start_row || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (datapath_clk)
   );
 
   hutia_clock_gate history_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (push || state == S_SCAN || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (history_clk)
   );
 
   hutia_clock_gate newest_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (push || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (newest_clk)
   );
 
   hutia_clock_gate frame_gate (
-    .clk        (clk),
-    .enable     (frame_start || frame_done || read_error || state != S_IDLE || start_row || !reset_n),
+    .clk        (unit_clk),
+    .enable     (start_event || done_event || error_event || state != S_IDLE || start_row || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (frame_clk)
   );
 
   hutia_clock_gate job_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (start_row || emit_even || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (job_clk)
   );
 
   hutia_clock_gate divider_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (capture_a || state == S_DIVIDE || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (divider_clk)
   );
 
   hutia_clock_gate entry_a_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (capture_a || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (entry_a_clk)
   );
 
   hutia_clock_gate entry_b_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (capture_b || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (entry_b_clk)
@@ -438,7 +479,7 @@ module hutia_pose
     end else begin
       release_by_gyro <= have_sample && !gyro_lead[15] && gyro_lead != '0;
       release_by_time <= timed_out && !local_lead[15] && local_lead != '0;
-      release_fresh <= !(frame_start || push || (state == S_EMIT && !row_chroma));
+      release_fresh <= !(start_event || push || (state == S_EMIT && !row_chroma));
     end
   end
 
@@ -456,7 +497,7 @@ module hutia_pose
       rows_done <= 1'b0;
       next_chroma <= 1'b0;
     end else begin
-      if (frame_start) begin
+      if (start_event) begin
         busy <= 1'b1;
         frame_miss <= 1'b0;
         frame_timeout <= 1'b0;
@@ -468,25 +509,25 @@ module hutia_pose
           frame_miss <= 1'b1;
         if (start_row && !next_chroma && !release_by_gyro)
           frame_timeout <= 1'b1;
-        if (read_error)
+        if (error_event)
           frame_read_error <= 1'b1;
         if (state == S_EMIT) begin
           next_chroma <= !row_chroma && row_index[0];
           rows_done <= row_last;
         end
       end
-      if (frame_done) begin
+      if (done_event) begin
         busy <= 1'b0;
         frame_count <= frame_count + 1'b1;
         history_miss <= frame_miss;
         gyro_timeout <= frame_timeout;
-        read_error_flag <= frame_read_error || read_error;
+        read_error_flag <= frame_read_error || error_event;
       end
     end
   end
 
   always_ff @(posedge frame_clk) begin
-    if (frame_start) begin
+    if (start_event) begin
       luma_row <= '0;
       row_time <= configuration.t0;
     end else if (state == S_EMIT && !row_chroma) begin
@@ -766,7 +807,7 @@ module hutia_pose
   end
 
   hutia_clock_gate acc_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     ((state == S_PROGRAM && retire_op.a != A_NONE) || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (acc_clk)
@@ -784,14 +825,14 @@ module hutia_pose
   assign acc_s24 = saturate_s24(acc);
 
   hutia_clock_gate k_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (write_dest == D_K || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (k_clk)
   );
 
   hutia_clock_gate f_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (write_dest == D_F || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (f_clk)
@@ -812,7 +853,7 @@ module hutia_pose
     assign h[i] = h_reg;
 
     hutia_clock_gate h_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (write_dest == dest_t'(4'(D_H_X) + 4'(i)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (h_clk)
@@ -847,21 +888,21 @@ module hutia_pose
     assign row_write = write_dest == dest_t'(4'(D_Q_W) + 4'(c)) && row_mode;
 
     hutia_clock_gate p_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (p_write || capture_b || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (p_clk)
     );
 
     hutia_clock_gate q_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (q_write || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (q_clk)
     );
 
     hutia_clock_gate row_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (row_write || capture_a || start_row || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (row_clk)

@@ -135,6 +135,67 @@ module hutia_pose_tb;
     row_seen <= row_valid && !(row_ready && reset_n);
   end
 
+  // CLOCK GATE CHECKS
+  // The register gates and the control flops hang under the unit gate, so
+  // none of them may need an edge in a cycle where it is off. The bench reads
+  // the gate enables inside the unit because no port shows them.
+  logic register_gates_on;
+  logic control_changes;
+  logic unit_gate_on;
+  logic unit_has_work;
+  logic unit_had_work = 1'b0;
+  int   samples_held = 0;
+  int   unit_off_in_frame = 0;
+  int   unit_on_cycles = 0;
+
+  assign unit_gate_on = dut.unit_gate.enable;
+  assign register_gates_on = dut.datapath_gate.enable || dut.history_gate.enable || dut.newest_gate.enable
+                             || dut.frame_gate.enable || dut.job_gate.enable || dut.divider_gate.enable
+                             || dut.entry_a_gate.enable || dut.entry_b_gate.enable || dut.acc_gate.enable
+                             || dut.k_gate.enable || dut.f_gate.enable
+                             || dut.gen_increment[0].h_gate.enable || dut.gen_increment[1].h_gate.enable
+                             || dut.gen_increment[2].h_gate.enable
+                             || dut.gen_component[0].p_gate.enable || dut.gen_component[1].p_gate.enable
+                             || dut.gen_component[2].p_gate.enable || dut.gen_component[3].p_gate.enable
+                             || dut.gen_component[0].q_gate.enable || dut.gen_component[1].q_gate.enable
+                             || dut.gen_component[2].q_gate.enable || dut.gen_component[3].q_gate.enable
+                             || dut.gen_component[0].row_gate.enable || dut.gen_component[1].row_gate.enable
+                             || dut.gen_component[2].row_gate.enable || dut.gen_component[3].row_gate.enable;
+  assign control_changes = dut.state_next != dut.state || dut.state == dut.S_EMIT || (row_valid && row_ready);
+  assign unit_has_work = dut.state != dut.S_IDLE || row_valid || dut.row_pending || dut.ingress_valid
+                         || frame_start || frame_done || read_error
+                         || dut.start_event || dut.done_event || dut.error_event;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      samples_held <= 0;
+    end else begin
+      if (!unit_gate_on && register_gates_on) begin
+        $display("ERROR: a register gate is enabled under the closed unit gate at cycle %0d", cycle);
+        errors++;
+      end
+      if (!unit_gate_on && control_changes) begin
+        $display("ERROR: the sequencer or the row handshake moves under the closed unit gate at cycle %0d", cycle);
+        errors++;
+      end
+      // With no work in this cycle or the one before, the unit gate must be off.
+      if (unit_gate_on && !unit_has_work && !unit_had_work) begin
+        $display("ERROR: the unit gate is on without work at cycle %0d", cycle);
+        errors++;
+      end
+      if (gyro_valid && gyro_ready && samples_held != 0) begin
+        $display("ERROR: sample taken at cycle %0d while %0d taken samples were not yet integrated", cycle, samples_held);
+        errors++;
+      end
+      samples_held <= samples_held + int'(gyro_valid && gyro_ready) - int'(dut.push);
+      if (busy && !unit_gate_on)
+        unit_off_in_frame++;
+      if (unit_gate_on)
+        unit_on_cycles++;
+    end
+    unit_had_work <= unit_has_work;
+  end
+
   // GYRO SENDER
   function automatic logic [15:0] rate();
     rate = 16'($urandom_range(0, 2 * rate_limit)) - 16'(rate_limit);
@@ -342,6 +403,12 @@ module hutia_pose_tb;
     $fdisplay(events, "Z %0d", cycle);
     $fclose(events);
     $display("pose: %0d frames, %0d samples, %0d rows, %0d bench errors", frames, samples, rows, errors);
+    $display("pose: unit gate on in %0d of %0d cycles, off in %0d cycles of running frames",
+             unit_on_cycles, cycle, unit_off_in_frame);
+    if (unit_off_in_frame == 0) begin
+      $display("ERROR: the unit gate never closed inside a frame");
+      errors++;
+    end
     if (errors != 0)
       $fatal(1, "UNIT FAIL");
     $display("UNIT RUN DONE");
