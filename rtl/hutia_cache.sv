@@ -66,13 +66,34 @@ module hutia_cache
 
   // UNIT CLOCK
   // The whole cache stops when no stream, fill or table update is pending.
-  // The bank and register gates below sit behind this one.
+  // The register gates sit behind this one, and the bank gates take the
+  // same enable on the free clock.
   logic cache_clk;
-  logic unit_active;
+  logic unit_busy;
+  logic unit_on;
+  logic unit_enable;
+  logic stop_local;
+  logic start_local;
+
+  // Free-running registers. The unit enable leaves reset set, so the cache
+  // is clocked right after reset and m_axi_rready recovers at once.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unit_on <= 1'b1;
+      stop_local <= 1'b1;
+      start_local <= 1'b0;
+    end else begin
+      unit_on <= unit_busy || frame_start;
+      stop_local <= stop;
+      start_local <= frame_start;
+    end
+  end
+
+  assign unit_enable = unit_on || !reset_n;
 
   hutia_clock_gate unit_gate (
     .clk        (clk),
-    .enable     (unit_active || !reset_n),
+    .enable     (unit_enable),
     .test_enable(scan_en),
     .gated_clk  (cache_clk)
   );
@@ -151,13 +172,14 @@ module hutia_cache
   logic        prefetch_retag_taken;
   logic        retag_take;
   logic        hold;
+  logic        holding;
   logic        clear_tables;
 
   // The prefetcher's check of the slot users is a cycle old, because a walked
   // span enters the tracking queue a cycle after the walk. Its request is
   // checked again here and dropped when a span now uses the slot.
-  assign retag_take = !lock_valid && !hold && (gather_retag_valid || (prefetch_retag_valid && slot_unused[prefetch_retag_slot]));
-  assign prefetch_retag_taken = prefetch_retag_valid && !gather_retag_valid && !lock_valid && !hold;
+  assign retag_take = !lock_valid && !holding && (gather_retag_valid || (prefetch_retag_valid && slot_unused[prefetch_retag_slot]));
+  assign prefetch_retag_taken = prefetch_retag_valid && !gather_retag_valid && !lock_valid && !holding;
   assign retag_write = lock_valid && !lock_written && !in_flight[lock_slot] && !slot_filling[lock_slot];
 
   always_ff @(posedge cache_clk) begin
@@ -203,16 +225,18 @@ module hutia_cache
 
   // FRAME CLEAR
   // A frame start waits for every fill still owed to the old tags, because
-  // a fill that lands after the clear would be taken for new data.
+  // a fill that lands after the clear would be taken for new data. Hold is
+  // set a cycle after the local frame start, and both block new work.
   always_ff @(posedge cache_clk) begin
     if (!reset_n)
       hold <= 1'b0;
-    else if (frame_start)
+    else if (start_local)
       hold <= 1'b1;
     else if (clear_tables)
       hold <= 1'b0;
   end
 
+  assign holding = hold || start_local;
   assign clear_tables = hold && !any_filling && !lock_valid;
 
   // ROW REQUESTS
@@ -254,7 +278,7 @@ module hutia_cache
   logic [15:0] request_rows;
 
   assign request_rows = row_requested[request_slot];
-  assign request_allowed = !hold && tag_valid[request_slot] && !(lock_valid && lock_slot == request_slot) && !request_rows[request_index];
+  assign request_allowed = !holding && tag_valid[request_slot] && !(lock_valid && lock_slot == request_slot) && !request_rows[request_index];
   assign request_grant = request_any && request_allowed && request_ready;
   assign prefetch_request_taken = prefetch_request_valid && !gather_request_valid && !ahead_valid && (request_ready || !request_allowed);
 
@@ -450,21 +474,25 @@ module hutia_cache
   end
 
   // PREFETCHER
+  // Spans are taken only in a cycle the unit clock runs.
   logic prefetch_busy;
+  logic prefetch_span_ready;
+
+  assign span_ready = prefetch_span_ready && unit_on;
 
   hutia_cache_prefetch prefetch (
     .clk                (cache_clk),
     .reset_n            (reset_n),
     .scan_en            (scan_en),
-    .stop               (stop),
-    .hold               (hold),
-    .frame_start        (frame_start),
+    .stop               (stop_local),
+    .hold               (holding),
+    .frame_start        (start_local),
     .column_limit_luma  (column_limit_luma),
     .column_limit_chroma(column_limit_chroma),
     .row_limit_luma     (row_limit_luma),
     .row_limit_chroma   (row_limit_chroma),
     .span_valid         (span_valid),
-    .span_ready         (span_ready),
+    .span_ready         (prefetch_span_ready),
     .span_chroma        (span_chroma),
     .span_first         (span_first),
     .span_last          (span_last),
@@ -561,7 +589,7 @@ module hutia_cache
     .count    (input_count)
   );
 
-  assign pix_ready = input_count != 2'd2;
+  assign pix_ready = input_count != 2'd2 && unit_on;
 
   // DECODE
   // Pixels are matched to tracked spans by count: a row is a whole number of
@@ -586,12 +614,12 @@ module hutia_cache
   assign input_chroma = input_flags[3];
   assign decode_pixels_next = 6'(decode_pixels) + 6'(LANES);
   assign decode_span_ready = (decode_pixels_next > 6'd16) ? decode_count >= 6'd2 : decode_count != '0;
-  assign decode_load = input_count != '0 && (!decode_valid || lookup_take) && decode_span_ready && !hold;
+  assign decode_load = input_count != '0 && (!decode_valid || lookup_take) && decode_span_ready && !holding;
   assign input_pop = decode_load;
   assign decode_advance = decode_load && decode_pixels_next >= 6'd16;
 
   always_ff @(posedge cache_clk) begin
-    if (!reset_n || frame_start)
+    if (!reset_n || start_local)
       decode_pixels <= '0;
     else if (decode_load)
       decode_pixels <= (decode_pixels_next >= 6'd16) ? 5'(decode_pixels_next - 6'd16) : decode_pixels_next[4:0];
@@ -849,7 +877,7 @@ module hutia_cache
 
   // Under urgency only the bank of the oldest unwritten word is kept free.
   assign urgent_banks = fill_urgent ? fill_banks & ~(fill_banks - 1'b1) : '0;
-  assign issue_open = issue_held && !refresh && credits != '0 && !stop && !hold;
+  assign issue_open = issue_held && !refresh && credits != '0 && !stop_local && !holding;
 
   for (genvar l = 0; l < LANES; l++) begin : ready_lane
     assign lane_ready[l] = held_pending[l] && &issue_hit[l]
@@ -907,7 +935,7 @@ module hutia_cache
   assign track_pop = issue_final && issue_pixels_next >= 6'd16;
 
   always_ff @(posedge cache_clk) begin
-    if (!reset_n || frame_start)
+    if (!reset_n || start_local)
       issue_pixels <= '0;
     else if (issue_final)
       issue_pixels <= (issue_pixels_next >= 6'd16) ? 5'(issue_pixels_next - 6'd16) : issue_pixels_next[4:0];
@@ -990,14 +1018,14 @@ module hutia_cache
     end
   end
 
-  assign gather_retag_valid = issue_held && !refresh && miss_active && miss_retag && !stop;
+  assign gather_retag_valid = issue_held && !refresh && miss_active && miss_retag && !stop_local;
   assign gather_retag_slot = miss_slot;
   assign gather_retag_chroma = held_flags[3];
   assign gather_retag_group = miss_group;
   assign gather_retag_top = miss_top;
   assign gather_retag_up = miss_up;
 
-  assign gather_request_valid = issue_held && !refresh && miss_active && !miss_retag && (miss_need_top || miss_need_bottom) && !stop;
+  assign gather_request_valid = issue_held && !refresh && miss_active && !miss_retag && (miss_need_top || miss_need_bottom) && !stop_local;
   assign gather_request_slot = miss_slot;
   assign gather_request_index = miss_need_top ? miss_index_top : miss_index_bottom;
 
@@ -1013,7 +1041,7 @@ module hutia_cache
   logic               ahead_found;
   logic [3:0]         ahead_pick;
 
-  assign ahead_wait = issue_held && !refresh && miss_active && !miss_retag && !miss_need_top && !miss_need_bottom && !stop && tag_moved[miss_slot];
+  assign ahead_wait = issue_held && !refresh && miss_active && !miss_retag && !miss_need_top && !miss_need_bottom && !stop_local && tag_moved[miss_slot];
   assign ahead_rows = row_requested[miss_slot];
   assign ahead_limit = held_flags[3] ? row_limit_chroma : row_limit_luma;
   assign ahead_room = 13'(ahead_limit) - 13'({tag_top[miss_slot], 2'b00});
@@ -1099,7 +1127,7 @@ module hutia_cache
     .clk           (cache_clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
-    .stop          (stop),
+    .stop          (stop_local),
     .luma_base     (configuration.luma_base),
     .chroma_base   (configuration.chroma_base),
     .pitch         (configuration.pitch),
@@ -1147,6 +1175,8 @@ module hutia_cache
     .LANES(LANES)
   ) gather (
     .clk            (cache_clk),
+    .free_clk       (clk),
+    .unit_enable    (unit_enable),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
     .issue_valid    (issue_lanes != '0),
@@ -1178,17 +1208,28 @@ module hutia_cache
   );
 
   // QUIET
+  // Quiet needs the local stop copy, which also holds back every read and
+  // gather, and drained covers the cycle before it, so no read or gather can
+  // start or be outstanding while quiet is 1.
+  logic drained;
+
   always_ff @(posedge cache_clk) begin
     if (!reset_n)
-      quiet <= 1'b1;
+      drained <= 1'b1;
     else
-      quiet <= fetch_quiet && !gather_busy;
+      drained <= fetch_quiet && !gather_busy && issue_lanes == '0;
   end
 
+  assign quiet = stop_local && drained;
+
   // ACTIVITY
-  assign unit_active = span_valid || pix_valid || credit_return || frame_start || m_axi_rvalid
-                       || hold || lock_valid || prefetch_busy || push_valid || track_count != '0
-                       || input_count != '0 || decode_valid || issue_held || ahead_valid
-                       || gather_busy || tap_valid || !fetch_idle || !quiet;
+  // The unit enable is registered, so it is set from every register that
+  // holds work a cycle ahead. Spans and pixels are taken only while it is set,
+  // credits and read beats come only while credits are owed or reads are
+  // outstanding, and frame start and stop act through their free-running
+  // copies, so no cycle of work finds the unit clock off.
+  assign unit_busy = span_valid || pix_valid || hold || lock_valid || prefetch_busy || push_valid
+                     || track_count != '0 || input_count != '0 || decode_valid || issue_held || ahead_valid
+                     || gather_busy || tap_valid || credits != 5'(PACK_DEPTH) || !fetch_idle || !drained;
 
 endmodule

@@ -44,7 +44,7 @@ module hutia_cache_fetch (
 
   localparam int MAX_OUTSTANDING = 48;
   localparam int FILL_DEPTH = 8;
-  localparam int URGENT_LEVEL = 5;       // less than a burst of room, where rready drops
+  localparam int URGENT_LEVEL = 5;       // less than a burst of room
 
   assign m_axi_arlen = 8'd3;
   assign m_axi_arcache = 4'b0011;
@@ -105,11 +105,13 @@ module hutia_cache_fetch (
   end
 
   // ADDRESS CHANNEL
+  // The output register loads only while empty, so m_axi_arready clears its
+  // valid bit but never decides a load or a gate enable.
   logic       address_clk;
-  logic [5:0] outstanding;               // bursts from AR load to last beat
+  logic [5:0] outstanding;               // bursts from AR load to last beat into the fill buffer
   logic       burst_done;
 
-  assign address_load = product_valid && (!m_axi_arvalid || m_axi_arready) && !stop && outstanding != 6'(MAX_OUTSTANDING);
+  assign address_load = product_valid && !m_axi_arvalid && !stop && outstanding != 6'(MAX_OUTSTANDING);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -125,7 +127,6 @@ module hutia_cache_fetch (
         m_axi_arvalid <= 1'b1;
       else if (m_axi_arready)
         m_axi_arvalid <= 1'b0;
-
     end
   end
 
@@ -158,38 +159,71 @@ module hutia_cache_fetch (
     .count    (outstanding)
   );
 
-  // READ DATA
-  logic       beat;
+  // READ DATA INPUT REGISTER
+  // Loaded in every cycle with m_axi_rready set, so no beat is missed and
+  // m_axi_rvalid only marks the register full. Bits 127:120 of a beat are
+  // zero by the frame format and are not kept.
+  logic         read_clk;
+  logic         read_valid;
+  logic [119:0] read_data;
+  logic [1:0]   read_response;
+  logic         read_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]   read_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_spare = m_axi_rdata[127:120];
+
+  hutia_clock_gate read_gate (
+    .clk        (clk),
+    .enable     (m_axi_rready || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= m_axi_rdata[119:0];
+    read_response <= m_axi_rresp;
+    read_last <= m_axi_rlast;
+  end
+
+  // BEATS
+  logic       beat_taken;
   logic [1:0] beat_count;
   logic [3:0] fill_count;
-  logic [3:0] fill_count_next;
+  logic [3:0] fill_held;
+  logic [3:0] fill_held_next;
 
-  assign beat = m_axi_rvalid && m_axi_rready;
-  assign burst_done = beat && m_axi_rlast;
-  assign fill_count_next = fill_count + 4'(beat) - 4'(fill_pop);
+  assign beat_taken = m_axi_rvalid && m_axi_rready;
+  assign burst_done = read_valid && read_last;
+  assign fill_held = fill_count + 4'(read_valid);
+  assign fill_held_next = fill_held + 4'(beat_taken) - 4'(fill_pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      read_valid <= 1'b0;
       beat_count <= '0;
       m_axi_rready <= 1'b0;
       read_error <= 1'b0;
     end else begin
+      read_valid <= beat_taken;
       if (burst_done)
         beat_count <= '0;
-      else if (beat)
+      else if (read_valid)
         beat_count <= beat_count + 1'b1;
-      m_axi_rready <= fill_count_next <= 4'(FILL_DEPTH - 4);
-      read_error <= beat && m_axi_rresp != 2'b00;
+      m_axi_rready <= fill_held_next <= 4'(FILL_DEPTH - 4);
+      read_error <= read_valid && read_response != 2'b00;
     end
   end
 
   // FILL BUFFER
-  // Bits 127:120 of a beat are zero by the frame format and are not kept.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] beat_spare;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The beat in the input register is the head while the buffer is empty,
+  // so the input register adds no cycle to a fill. It is held in the buffer
+  // unless both its words are written in that cycle.
+  logic         read_bypass;
+  logic [129:0] buffer_head;
 
-  assign beat_spare = m_axi_rdata[127:120];
+  assign read_bypass = fill_count == '0;
 
   hutia_cache_fifo #(
     .WIDTH(130),
@@ -198,16 +232,17 @@ module hutia_cache_fetch (
     .clk      (clk),
     .reset_n  (reset_n),
     .scan_en  (scan_en),
-    .push     (beat),
-    .push_data({m_axi_rdata[119:0], owner_slot, owner_index, beat_count}),
-    .pop      (fill_pop),
-    .head     ({fill_data, fill_slot, fill_index, fill_block}),
+    .push     (read_valid && !(read_bypass && fill_pop)),
+    .push_data({read_data, owner_slot, owner_index, beat_count}),
+    .pop      (fill_pop && !read_bypass),
+    .head     (buffer_head),
     .count    (fill_count)
   );
 
-  assign fill_valid = fill_count != '0;
-  assign fill_urgent = fill_count >= 4'(URGENT_LEVEL);
-  assign fetch_quiet = !m_axi_arvalid && outstanding == '0 && !fill_valid;
+  assign {fill_data, fill_slot, fill_index, fill_block} = read_bypass ? {read_data, owner_slot, owner_index, beat_count} : buffer_head;
+  assign fill_valid = fill_held != '0;
+  assign fill_urgent = fill_held >= 4'(URGENT_LEVEL);
+  assign fetch_quiet = !m_axi_arvalid && !address_load && outstanding == '0 && !fill_valid;
   assign fetch_idle = fetch_quiet && queue_count == '0 && !product_valid && m_axi_rready && !read_error;
 
 endmodule

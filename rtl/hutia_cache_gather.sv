@@ -3,6 +3,8 @@ module hutia_cache_gather #(
   parameter int LANES = 2
 ) (
   input  logic                            clk,
+  input  logic                            free_clk,          // ungated clock for the bank gates
+  input  logic                            unit_enable,       // enable of the unit gate above clk
   input  logic                            reset_n,
   input  logic                            scan_en,
 
@@ -162,7 +164,9 @@ module hutia_cache_gather #(
 
   for (genvar b = 0; b < 8; b++) begin : bank
     hutia_sram sram (
-      .clk         (clk),
+      .clk         (free_clk),
+      .clock_enable(unit_enable),
+      .test_enable (scan_en),
       .enable      (bank_enable[b]),
       .write_enable(bank_write[b]),
       .address     (bank_address[b]),
