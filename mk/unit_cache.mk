@@ -46,6 +46,7 @@ unit-cache: $(CACHE_BUILD)/obj_2/Vhutia_cache_tb $(CACHE_BUILD)/obj_3/Vhutia_cac
 	$(call cache_run,throughput,2,--src-width 3840 --src-height 2160 --out-width 3840 --out-height 4 --angle 2,+latency=150)
 	$(call cache_run,backpressure,2,--frames 2 --angle 3,+credit=30 +ar=40 +r=50 +span=60 +pix=70 +seed=2)
 	$(call cache_run,stop,2,--frames 2 --angle 4,+stop=300 +credit=70 +seed=3)
+	$(call cache_run,wake,2,--frames 3 --out-height 16 --angle 3,+row_gap=300 +stop=37 +credit=80 +seed=4)
 	$(call cache_run,read_error,2,--angle 1,+error=37)
 	$(call cache_run,latency,2,--angle 6,+latency=600 +r=80)
 	$(call cache_run,edges,2,--frames 3 --angle 12 --scale 1.3 --tx 30 --ty 20,+latency=1500 +gap=1)

@@ -131,6 +131,7 @@ module hutia_cache_tb;
   int stop_period;
   int error_beat;
   int frame_gap;
+  int row_gap;
   int seed;
   int errors = 0;
 
@@ -155,6 +156,7 @@ module hutia_cache_tb;
     if (!$value$plusargs("stop=%d", stop_period)) stop_period = 0;
     if (!$value$plusargs("error=%d", error_beat)) error_beat = -1;
     if (!$value$plusargs("gap=%d", frame_gap)) frame_gap = -1;
+    if (!$value$plusargs("row_gap=%d", row_gap)) row_gap = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     sizes[2] = '0;
@@ -185,6 +187,7 @@ module hutia_cache_tb;
   int first_ar = -1;
   int last_tap = 0;
   int frame_end [16];
+  logic final_stop = 1'b0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -218,9 +221,11 @@ module hutia_cache_tb;
 
     wait (credits_owed == 0);
     repeat (400) @(posedge clk);
+    final_stop = 1'b1;
+    repeat (4) @(posedge clk);
     if (!quiet)
       fail("cache not quiet at the end");
-    if (dut.unit_active !== 1'b0)
+    if (dut.unit_enable !== 1'b0)
       fail("unit clock still enabled at the end");
     if (error_beat >= 0 && read_errors != 1)
       fail($sformatf("%0d read_error pulses for one error beat", read_errors));
@@ -235,7 +240,9 @@ module hutia_cache_tb;
   end
 
   always @(posedge clk) begin
-    if (stop_period > 0 && reset_n) begin
+    if (final_stop)
+      stop <= 1'b1;
+    else if (stop_period > 0 && reset_n) begin
       if (cycle % stop_period == 0)
         stop <= 1'b1;
       if (cycle % stop_period == stop_period / 4)
@@ -247,10 +254,17 @@ module hutia_cache_tb;
   // SPAN AND PIXEL STREAMS
   // The coordinate generator emits a span before any pixel of it can leave
   // its queue, but the pixel may reach the cache before the span is taken,
-  // and spans run at most 32 ahead of pixels.
+  // and spans run at most 32 ahead of pixels. With a row gap, the first span
+  // of a row waits until the cache has been empty for that many cycles, and
+  // then comes with its first pixel group in the same cycle.
   int span_index = 0;
   int group_index = 0;
   int pending_span;
+  int empty_cycles = 0;
+  bit span_offered;
+
+  always @(posedge clk)
+    empty_cycles <= (taps_seen == group_index && credits_owed == 0 && !span_valid && !pix_valid) ? empty_cycles + 1 : 0;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -264,12 +278,15 @@ module hutia_cache_tb;
 
       pending_span = span_valid ? span_index : span_index - 1;
 
+      span_offered = 1'b0;
       if (!span_valid || span_ready) begin
         span_valid <= 1'b0;
         if (span_index < span_count && int'(span_vector[span_index][87:84]) <= frame && !stop
             && int'($urandom % 100) < span_percent
+            && (row_gap == 0 || !span_vector[span_index][81] || empty_cycles >= row_gap)
             && (group_index >= group_count || span_index - int'(pixel_vector[group_index][36*LANES +: 16]) < 32)) begin
           span_valid <= 1'b1;
+          span_offered = 1'b1;
           {span_chroma, span_first, span_last} <= span_vector[span_index][82:80];
           span_u0 <= span_vector[span_index][79:60];
           span_v0 <= span_vector[span_index][59:40];
@@ -282,7 +299,8 @@ module hutia_cache_tb;
         pix_valid <= 1'b0;
         if (group_index < group_count && int'(pixel_vector[group_index][PIXEL_BITS-1 -: 4]) <= frame && !stop
             && int'($urandom % 100) < pixel_percent
-            && int'(pixel_vector[group_index][36*LANES +: 16]) <= pending_span + ((span_valid && span_ready) ? 1 : 0)) begin
+            && (int'(pixel_vector[group_index][36*LANES +: 16]) <= pending_span + ((span_valid && span_ready) ? 1 : 0)
+                || (row_gap > 0 && span_offered && int'(pixel_vector[group_index][36*LANES +: 16]) <= span_index))) begin
           pix_valid <= 1'b1;
           {pix_chroma, pix_frame_first, pix_row_last, pix_frame_last} <= pixel_vector[group_index][PIXEL_BITS-5 -: 4];
           for (int l = 0; l < LANES; l++) begin
@@ -327,8 +345,26 @@ module hutia_cache_tb;
       if (credits_owed > 0 && int'($urandom % 100) < credit_percent) begin
         credit_return <= 1'b1;
         credits_owed--;
+        if (dut.unit_enable !== 1'b1)
+          fail("credit returned with the unit clock off");
       end
     end
+  end
+
+  // UNIT CLOCK AND IDLE CHECKS
+  // Work offered in a cycle must find the unit gate enabled for the edge that
+  // takes it. IDLE is formed here as the packer forms it, and no read or
+  // gather may start or be owed while it is 1.
+  logic idle = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_n && dut.unit_enable !== 1'b1
+        && ((span_valid && span_ready) || (pix_valid && pix_ready) || (rvalid && rready) || dut.start_local))
+      fail("work offered with the unit clock off");
+    if (idle && (arvalid || dut.fetch.address_load || dut.fetch.outstanding != '0 || dut.issue_lanes != '0
+                 || dut.gather_busy || tap_valid))
+      fail("read or gather while idle");
+    idle <= reset_n && stop && quiet;
   end
 
   // TABLE CHECKS
