@@ -389,6 +389,7 @@ module hutia_cache_tb;
   int     beat = 0;
   int     beats_total = 0;
   logic   arvalid_before = 1'b0;
+  logic   accepted_before = 1'b0;
 
   function automatic bit plane_of(longint address);
     return address >= CHROMA_BASE;
@@ -400,12 +401,15 @@ module hutia_cache_tb;
 
   always @(posedge clk) begin
     arvalid_before <= arvalid;
+    accepted_before <= arvalid && arready;
     if (!reset_n) begin
       arready <= 1'b0;
       rvalid <= 1'b0;
     end else begin
       if (arvalid && !arvalid_before && stop_cycles > 1)
         fail("read address started while stopped");
+      if (arvalid && accepted_before)
+        fail("read address in the cycle after an accepted one");
       if (arvalid && arready) begin
         longint offset;
         int rows;
