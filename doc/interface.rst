@@ -322,7 +322,7 @@ A write of 1 to START or LOAD loads the held copy of every configuration registe
 
 A frame produces ``OUT_HEIGHT`` x 3/2 rows in the order luma 2j, luma 2j + 1, chroma j. A row starts when the pose unit releases it (see the plan's section Row timing and release). The frame ends with the last beat of its last chroma row, and ``FRAME_COUNT`` then increments. Gyro integration runs at all times, frame or not.
 
-STOP is an ordinary bit of ``CTRL``, so a START written with bit 1 at 0 also clears STOP, and a ``CTRL`` write refused with ``apb_pslverr`` changes nothing. STOP acts at any time through its own synchronizer. While it is 1, no new frame, row, gather or read is started. Gathers and reads in flight complete, and beats already formed are still offered on the stream. ``IDLE`` reads 1 once all of those are done. A row cut by STOP continues where it stopped when STOP returns to 0. STOP is the way to quiesce the engine before a core-only reset: set STOP, wait for ``IDLE``, then assert ``rst_n``.
+STOP is an ordinary bit of ``CTRL``, so a START written with bit 1 at 0 also clears STOP, and a ``CTRL`` write refused with ``apb_pslverr`` changes nothing. STOP acts at any time through its own synchronizer. While it is 1, no new frame, row, gather or read is started. Gathers and reads in flight complete, and beats already formed are still offered on the stream. ``IDLE`` reads 1 once all of those are done. The source cache takes STOP one core cycle after the frame control does, so a gather or read may still start in that cycle, and ``IDLE`` waits for it too. A row cut by STOP continues where it stopped when STOP returns to 0. STOP is the way to quiesce the engine before a core-only reset: set STOP, wait for ``IDLE``, then assert ``rst_n``.
 
 Gyro port
 ---------
@@ -332,7 +332,7 @@ A sample is taken in a cycle where ``gyro_valid`` and ``gyro_ready`` are both 1.
 AXI4 read master
 ----------------
 
-Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_rready`` is 1 whenever the fill buffer has room for a whole burst, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. An address outside the two planes is never issued.
+Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_arvalid`` is 0 for at least one cycle after each accepted address, so an address is presented at most every other cycle. ``m_axi_rready`` is 1 whenever the fill buffer has room for a whole burst, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. An address outside the two planes is never issued.
 
 AXI4-Stream master
 ------------------
