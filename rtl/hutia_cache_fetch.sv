@@ -199,6 +199,7 @@ module hutia_cache_fetch (
   assign fill_held = fill_count + 4'(read_valid);
   assign fill_held_next = fill_held + 4'(beat_taken) - 4'(fill_pop);
 
+  // rready only with room for a whole burst
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
