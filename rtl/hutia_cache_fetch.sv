@@ -192,14 +192,15 @@ module hutia_cache_fetch (
   logic [1:0] beat_count;
   logic [3:0] fill_count;
   logic [3:0] fill_held;
-  logic [3:0] fill_held_next;
+  logic [3:0] fill_kept;
 
   assign beat_taken = m_axi_rvalid && m_axi_rready;
   assign burst_done = read_valid && read_last;
   assign fill_held = fill_count + 4'(read_valid);
-  assign fill_held_next = fill_held + 4'(beat_taken) - 4'(fill_pop);
+  assign fill_kept = fill_held - 4'(fill_pop);
 
-  // rready only with room for a whole burst
+  // rready only with room for a whole burst. The beat on the port only
+  // selects between the two results, so no logic follows m_axi_rvalid.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
@@ -212,7 +213,7 @@ module hutia_cache_fetch (
         beat_count <= '0;
       else if (read_valid)
         beat_count <= beat_count + 1'b1;
-      m_axi_rready <= fill_held_next <= 4'(FILL_DEPTH - 4);
+      m_axi_rready <= beat_taken ? fill_kept < 4'(FILL_DEPTH - 4) : fill_kept <= 4'(FILL_DEPTH - 4);
       read_error <= read_valid && read_response != 2'b00;
     end
   end
