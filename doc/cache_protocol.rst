@@ -40,9 +40,9 @@ is chosen so that the first group it needs takes the slot after the one the
 previous row's last group took. The prefetcher claims the slot for a group
 when a span first reaches it. Where the window stands follows the direction
 in which source rows move along the output row. When they move down, the top is
-the span's upper footprint row rounded down to a multiple of 4. When they move
-up, the window ends near the span's lower footprint row (top = lower row
-rounded down to a multiple of 4, minus 12). The placement only decides how
+the upper footprint row of the span's part in the group, rounded down to a
+multiple of 4. When they move up, the window ends near the lower footprint row
+of that part (top = lower row rounded down to a multiple of 4, minus 12). The placement only decides how
 long a window serves, never whether a rule below holds, and the models
 leave it free. On 4K rows at -2 degrees of roll the unit bench measured 1486
 output pixels per 1000 cycles with this rule against 397 with the upper row
@@ -70,11 +70,24 @@ error and the testbench flags it.
 Fills
 -----
 
-The prefetcher walks the span queue and requests every row that a span's
-footprint reaches and the slot's window holds. It also requests the INVALID
-rows of a pixel that is replayed, because after a window move the span that
-reached those rows has already been passed. No request is made to a slot in
-the cycle that re-tags it.
+The prefetcher walks the span queue and, in every column group that a span
+reaches, requests the rows that the span's pixels in that group can reach and
+the slot's window holds. It also requests the INVALID rows of a pixel that is
+replayed, because after a window move the span that reached those rows has
+already been passed. No request is made to a slot in the cycle that re-tags
+it.
+
+The rows of a group are bounded by pieces of the span. Points are taken at
+pixels 0, 4, 8, 12 and 15 of the span with the coordinate generator's own
+interpolation, so every pixel between two points lies in the box of their
+footprints, and a group takes the rows of every piece whose box reaches it.
+The bound may include a row that no pixel of the group uses, but it never
+leaves out one that a pixel uses. A span that straddles two groups therefore
+asks each group only for the rows near its own part, where a bounding box of
+the whole span asked both for all of them. On the 6-degree 4K frame of the
+``rotation`` testbench run this cut the reads from 7,671 to 6,344 bursts
+(0.80 to 0.66 beats per output pixel), against 5,928 for the exact union of
+the pixel footprints.
 
 A request is one 64-byte INCR burst of four beats on AXI ID 0. The fetch queue
 keeps the slot, the tag and the row of every burst, at most 48 outstanding,

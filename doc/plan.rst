@@ -191,7 +191,7 @@ The cache holds 64 blocks of 12 x 16 samples in eight single-port banks, one ``f
 
 A hit goes from the registered source coordinate to registered taps in at most six cycles: tag and bank select, bank address, SRAM read, crossbar, sample select and tap register. A gather is issued only when the packer has a free entry for it and for every gather already in flight (a credit count), so the six stages never stall under AXI4-Stream backpressure and the fill scheduler's six-cycle tracking window is exact.
 
-Fills are one source row of a group, a 64-byte INCR burst of four beats on AXI ID 0, with up to 48 bursts outstanding. A beat is one block row and writes two bank words. A slot frees only once its whole group is passed, so the usable prefetch lead is 15 groups (720 samples), 360 cycles of luma and 180 cycles of chroma at two lanes. The design read latency is 150 cycles at full rate. Longer latency stays correct and may lose rate.
+The prefetcher walks the span segments ahead of the gathers, claims a slot for each group a span reaches and requests, in each group, the rows that the span's pixels in that group can reach (bounded by pieces of four pixels, see the cache protocol). Fills are one source row of a group, a 64-byte INCR burst of four beats on AXI ID 0, with up to 48 bursts outstanding. A beat is one block row and writes two bank words. A slot frees only once its whole group is passed, so the usable prefetch lead is 15 groups (720 samples), 360 cycles of luma and 180 cycles of chroma at two lanes. The design read latency is 150 cycles at full rate. Longer latency stays correct and may lose rate.
 
 Sampler and packer
 ~~~~~~~~~~~~~~~~~~
@@ -242,7 +242,7 @@ Throughput budget
 
 4K 4:2:0 at 120 frames/s is 1.2442 pixels per core cycle (luma samples plus CbCr pairs). Two lanes give 2.0 at best. We budget 3% for row starts, 15% for fill-write conflicts and 5% for misses, which leaves about 1.55. The ``4k120`` testbench run works flat out on 3840-wide rows with a 150-cycle read latency and prints ``FIGURE px_per_kcycle N`` (output pixels per 1000 cycles from the first AR to the last beat). The goal is at least 1245.
 
-Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. We specify full rate up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
+Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. The ``rotation`` run measures 1228 output pixels per 1000 cycles on its 6-degree 4K frame at 0.66 beats a pixel. The read data channel is then transferring or held by a full fill buffer in over 99% of the frame's cycles, so the gap to 1245 is set by fill writes waiting behind gathers, not by the requests, and finer pieces (every second pixel, 1232) gain little. We specify full rate up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
 
 Clocks, resets and modes
 ------------------------

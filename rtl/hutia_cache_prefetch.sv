@@ -89,24 +89,27 @@ module hutia_cache_prefetch (
     held_v1 <= span_v1;
   end
 
-  // BOUNDING BOX
-  // Every pixel of a span lies between its end points, so the saturated
-  // extremes of the two points bound the whole footprint.
-  logic        u_swap;
-  logic        v_swap;
-  logic [19:5] u_low;
-  logic [19:5] u_high;
-  logic [19:5] v_low;
-  logic [19:5] v_high;
-  logic        range_clk;
-  logic        range_chroma;
-  logic        range_first;
-  logic        range_last;
-  logic        range_down;
-  logic [12:0] range_u_low;
-  logic [12:0] range_u_high;
-  logic [12:0] range_v_low;
-  logic [12:0] range_v_high;
+  // SPAN POINTS
+  // A span is cut into pieces at every fourth pixel and at its last pixel.
+  // Each point is formed with the generator's own interpolation, so every
+  // pixel of a piece lies in the box of the piece's two points.
+  localparam int PIECES = 4;
+  localparam int SUM_BITS = 25;
+
+  logic                  u_swap;
+  logic                  v_swap;
+  logic [PIECES:0][12:0] point_column;
+  logic [PIECES:0][12:0] point_row;
+  logic                  range_clk;
+  logic                  range_chroma;
+  logic                  range_first;
+  logic                  range_last;
+  logic                  range_down;
+  logic                  range_down_right;
+  logic [12:0]           range_column_limit;
+  logic [11:0]           range_row_limit;
+  logic [PIECES:0][12:0] range_column;   // left to right
+  logic [PIECES:0][12:0] range_row;
 
   // Saturated to unsigned 13.5 and kept as whole pixels.
   function automatic logic [12:0] saturate(input logic [19:5] value);
@@ -118,12 +121,22 @@ module hutia_cache_prefetch (
       return value[17:5];
   endfunction
 
+  for (genvar j = 0; j <= PIECES; j++) begin : point
+    localparam int PIXEL = (j == PIECES) ? 15 : j * 16 / PIECES;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [SUM_BITS-1:0] u_sum;
+    logic signed [SUM_BITS-1:0] v_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign u_sum = SUM_BITS'(16 - PIXEL) * SUM_BITS'($signed(held_u0)) + SUM_BITS'(PIXEL) * SUM_BITS'($signed(held_u1));
+    assign v_sum = SUM_BITS'(16 - PIXEL) * SUM_BITS'($signed(held_v0)) + SUM_BITS'(PIXEL) * SUM_BITS'($signed(held_v1));
+    assign point_column[j] = saturate(u_sum[23:9]);
+    assign point_row[j] = saturate(v_sum[23:9]);
+  end
+
   assign u_swap = $signed(held_u1) < $signed(held_u0);
   assign v_swap = $signed(held_v1) < $signed(held_v0);
-  assign u_low = u_swap ? held_u1[19:5] : held_u0[19:5];
-  assign u_high = u_swap ? held_u0[19:5] : held_u1[19:5];
-  assign v_low = v_swap ? held_v1[19:5] : held_v0[19:5];
-  assign v_high = v_swap ? held_v0[19:5] : held_v1[19:5];
   assign range_load = span_held && (!range_valid || limit_load);
 
   hutia_clock_gate range_gate (
@@ -138,32 +151,49 @@ module hutia_cache_prefetch (
     range_first <= held_first;
     range_last <= held_last;
     range_down <= !v_swap;
-    range_u_low <= saturate(u_low);
-    range_u_high <= saturate(u_high);
-    range_v_low <= saturate(v_low);
-    range_v_high <= saturate(v_high);
+    range_down_right <= v_swap == u_swap;
+    range_column_limit <= held_chroma ? column_limit_chroma : column_limit_luma;
+    range_row_limit <= held_chroma ? row_limit_chroma : row_limit_luma;
+    for (int j = 0; j <= PIECES; j++) begin
+      range_column[j] <= u_swap ? point_column[PIECES-j] : point_column[j];
+      range_row[j] <= u_swap ? point_row[PIECES-j] : point_row[j];
+    end
   end
 
   // PLANE CLAMP
-  logic [12:0] column_limit;
-  logic [11:0] row_limit;
-  logic [12:0] column_right;
-  logic [12:0] row_bottom;
-  logic        limit_clk;
-  logic        limit_chroma;
-  logic        limit_first;
-  logic        limit_last;
-  logic        limit_down;
-  logic [12:3] limit_left;
-  logic [12:3] limit_right;
-  logic [11:0] limit_top;
-  logic [11:0] limit_bottom;
+  // Columns are kept in thirds of a group (16 luma columns or 8 chroma pairs).
+  // Each point keeps the row bound it gives where the span enters a group and
+  // the one it gives where the span leaves a group. Which of its row and the
+  // row after it goes where depends on whether rows grow to the right.
+  logic [PIECES:0][12:0]   column_clamped;
+  logic [PIECES:0][12:0]   column_after;
+  logic [PIECES:0][11:0]   row_clamped;
+  logic [PIECES:0][11:0]   row_after;
+  logic                    limit_clk;
+  logic                    limit_chroma;
+  logic                    limit_first;
+  logic                    limit_last;
+  logic                    limit_down;
+  logic                    limit_down_right;
+  logic [PIECES-1:0][8:0]  limit_left_third;     // third of each piece's left point
+  logic [PIECES:1][8:0]    limit_right_third;    // third of the column after each point
+  logic [PIECES-1:0][11:0] limit_entry_row;
+  logic [PIECES:1][11:0]   limit_exit_row;
 
-  assign column_limit = range_chroma ? column_limit_chroma : column_limit_luma;
-  assign row_limit = range_chroma ? row_limit_chroma : row_limit_luma;
-  assign column_right = range_u_high + 1'b1;
-  assign row_bottom = range_v_high + 1'b1;
   assign limit_load = range_valid && (!limit_valid || walk_load);
+
+  always_comb begin
+    for (int j = 0; j <= PIECES; j++) begin
+      logic [12:0] next_column;
+      logic [12:0] next_row;
+      next_column = range_column[j] + 1'b1;
+      next_row = range_row[j] + 1'b1;
+      column_clamped[j] = (range_column[j] > range_column_limit) ? range_column_limit : range_column[j];
+      column_after[j] = (next_column > range_column_limit || next_column == '0) ? range_column_limit : next_column;
+      row_clamped[j] = (range_row[j] > 13'(range_row_limit)) ? range_row_limit : range_row[j][11:0];
+      row_after[j] = (next_row > 13'(range_row_limit) || next_row == '0) ? range_row_limit : next_row[11:0];
+    end
+  end
 
   hutia_clock_gate limit_gate (
     .clk        (clk),
@@ -177,41 +207,50 @@ module hutia_cache_prefetch (
     limit_first <= range_first;
     limit_last <= range_last;
     limit_down <= range_down;
-    limit_left <= (range_u_low > column_limit) ? column_limit[12:3] : range_u_low[12:3];
-    limit_right <= (column_right > column_limit || column_right == '0) ? column_limit[12:3] : column_right[12:3];
-    limit_top <= (range_v_low > 13'(row_limit)) ? row_limit : range_v_low[11:0];
-    limit_bottom <= (row_bottom > 13'(row_limit) || row_bottom == '0) ? row_limit : row_bottom[11:0];
+    limit_down_right <= range_down_right;
+    for (int j = 0; j < PIECES; j++) begin
+      limit_left_third[j] <= range_chroma ? column_clamped[j][11:3] : column_clamped[j][12:4];
+      limit_entry_row[j] <= range_down_right ? row_clamped[j] : row_after[j];
+    end
+    for (int j = 1; j <= PIECES; j++) begin
+      limit_right_third[j] <= range_chroma ? column_after[j][11:3] : column_after[j][12:4];
+      limit_exit_row[j] <= range_down_right ? row_after[j] : row_clamped[j];
+    end
   end
 
   // GROUPS AND ROW OFFSET
   // A luma group is 48 columns and a chroma group 24 pairs. Each output row
   // starts its slots after the last slot of the row before, so a row's first
   // groups do not wait for the previous row's last ones.
-  logic [8:0] left_sixteenth;
-  logic [8:0] right_sixteenth;
   logic [7:0] group_left;
   logic [7:0] group_right;
   logic [3:0] row_offset;
   logic [3:0] offset;
   logic [3:0] end_slot;
   logic [7:0] group_span;
-
-  assign left_sixteenth = limit_chroma ? limit_left[11:3] : limit_left[12:4];
-  assign right_sixteenth = limit_chroma ? limit_right[11:3] : limit_right[12:4];
+  logic [4:0] digit_sum;
+  logic [1:0] left_remainder;
+  logic [9:0] left_third_last;
 
   hutia_cache_div3 #(
     .WIDTH(9)
   ) left_group (
-    .value   (left_sixteenth),
+    .value   (limit_left_third[0]),
     .quotient(group_left)
   );
 
   hutia_cache_div3 #(
     .WIDTH(9)
   ) right_group (
-    .value   (right_sixteenth),
+    .value   (limit_right_third[PIECES]),
     .quotient(group_right)
   );
+
+  // Last third of the first group, from the remainder by three rather than
+  // the quotient, which keeps it beside the divider and not behind it.
+  assign digit_sum = 5'(limit_left_third[0][1:0]) + 5'(limit_left_third[0][3:2]) + 5'(limit_left_third[0][5:4]) + 5'(limit_left_third[0][7:6]) + 5'(limit_left_third[0][8]);
+  assign left_remainder = 2'(digit_sum % 5'd3);
+  assign left_third_last = 10'(limit_left_third[0]) + 10'd2 - 10'(left_remainder);
 
   assign offset = limit_first ? end_slot + 1'b1 - group_left[3:0] : row_offset;
   assign group_span = group_right - group_left;
@@ -229,17 +268,31 @@ module hutia_cache_prefetch (
   end
 
   // WALK
-  logic       walk_clk;
-  logic       walk_chroma;
-  logic       walk_down;
-  logic [7:0] walk_group;
-  logic [7:0] walk_group_last;
-  logic [3:0] walk_offset;
-  logic [3:0] walk_first_slot;
-  logic [3:0] walk_extent;
-  logic [11:0] walk_top;
-  logic [11:0] walk_bottom;
-  logic       group_done;
+  // For the walked group, a point is passed when the column after it lies
+  // left of the group, and reached when its own column does not lie right of
+  // it. Both marks hold for a run of points from the left, so they pick the
+  // first point of the entry piece and the last point of the exit piece.
+  logic                    walk_clk;
+  logic                    walk_span_clk;
+  logic                    walk_chroma;
+  logic                    walk_down;
+  logic                    walk_down_right;
+  logic [7:0]              walk_group;
+  logic [7:0]              walk_group_last;
+  logic [3:0]              walk_offset;
+  logic [3:0]              walk_first_slot;
+  logic [3:0]              walk_extent;
+  logic [9:0]              walk_third_last;
+  logic [9:0]              third_step;
+  logic [PIECES-1:1][8:0]  walk_left_third;
+  logic [PIECES-1:1][8:0]  walk_right_third;
+  logic [PIECES-1:1]       walk_passed;
+  logic [PIECES-1:1]       walk_reached;
+  logic [PIECES-1:0][11:0] walk_entry_row;
+  logic [PIECES:1][11:0]   walk_exit_row;
+  logic                    group_done;
+
+  assign third_step = walk_third_last + 10'd3;
 
   hutia_clock_gate walk_gate (
     .clk        (clk),
@@ -248,21 +301,63 @@ module hutia_cache_prefetch (
     .gated_clk  (walk_clk)
   );
 
+  hutia_clock_gate walk_span_gate (
+    .clk        (clk),
+    .enable     (walk_load || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (walk_span_clk)
+  );
+
+  always_ff @(posedge walk_span_clk) begin
+    walk_chroma <= limit_chroma;
+    walk_down <= limit_down;
+    walk_down_right <= limit_down_right;
+    walk_group_last <= group_right;
+    walk_offset <= offset;
+    walk_first_slot <= group_left[3:0] + offset;
+    walk_extent <= (group_span > 8'd15) ? 4'd15 : group_span[3:0];
+    walk_left_third <= limit_left_third[PIECES-1:1];
+    walk_right_third <= limit_right_third[PIECES-1:1];
+    walk_entry_row <= limit_entry_row;
+    walk_exit_row <= limit_exit_row;
+  end
+
   always_ff @(posedge walk_clk) begin
     if (walk_load) begin
-      walk_chroma <= limit_chroma;
-      walk_down <= limit_down;
       walk_group <= group_left;
-      walk_group_last <= group_right;
-      walk_offset <= offset;
-      walk_first_slot <= group_left[3:0] + offset;
-      walk_extent <= (group_span > 8'd15) ? 4'd15 : group_span[3:0];
-      walk_top <= limit_top;
-      walk_bottom <= limit_bottom;
+      walk_third_last <= left_third_last;
+      walk_passed <= '0;
+      for (int j = 1; j < PIECES; j++)
+        walk_reached[j] <= (10'(limit_left_third[j]) <= left_third_last);
     end else begin
       walk_group <= walk_group + 1'b1;
+      walk_third_last <= third_step;
+      for (int j = 1; j < PIECES; j++) begin
+        walk_passed[j] <= (10'(walk_right_third[j]) <= walk_third_last);
+        walk_reached[j] <= (10'(walk_left_third[j]) <= third_step);
+      end
     end
   end
+
+  // GROUP ROWS
+  logic [11:0] entry_row;
+  logic [11:0] exit_row;
+  logic [11:0] group_top;
+  logic [11:0] group_bottom;
+
+  always_comb begin
+    entry_row = walk_entry_row[0];
+    exit_row = walk_exit_row[1];
+    for (int j = 1; j < PIECES; j++) begin
+      if (walk_passed[j])
+        entry_row = walk_entry_row[j];
+      if (walk_reached[j])
+        exit_row = walk_exit_row[j+1];
+    end
+  end
+
+  assign group_top = walk_down_right ? entry_row : exit_row;
+  assign group_bottom = walk_down_right ? exit_row : entry_row;
 
   // SLOT CHECK
   // The tag of the walked group's slot is compared in one cycle and acted on
@@ -283,8 +378,8 @@ module hutia_cache_prefetch (
   assign slot = walk_group[3:0] + walk_offset;
   assign top = tag_top[slot];
   assign slot_match = tag_valid[slot] && tag_chroma[slot] == walk_chroma && tag_group[slot] == walk_group;
-  assign first_row = 14'(walk_top) - 14'({top, 2'b00});
-  assign last_row = 14'(walk_bottom) - 14'({top, 2'b00});
+  assign first_row = 14'(group_top) - 14'({top, 2'b00});
+  assign last_row = 14'(group_bottom) - 14'({top, 2'b00});
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -400,8 +495,9 @@ module hutia_cache_prefetch (
     request_index <= lowest;
   end
 
-  // A window that moves down is placed at the top row of the span and one
-  // that moves up ends near its bottom row, so the rest of the group fits.
+  // A window that moves down is placed at the span's top row in the group
+  // and one that moves up ends near its bottom row, so the rest of the group
+  // fits.
   logic retag_clk;
 
   hutia_clock_gate retag_gate (
@@ -415,10 +511,10 @@ module hutia_cache_prefetch (
     retag_slot <= check_slot;
     retag_chroma <= walk_chroma;
     retag_group <= walk_group;
-    if (walk_down || walk_bottom[11:2] < 10'd3)
-      retag_top <= walk_down ? walk_top[11:2] : '0;
+    if (walk_down || group_bottom[11:2] < 10'd3)
+      retag_top <= walk_down ? group_top[11:2] : '0;
     else
-      retag_top <= walk_bottom[11:2] - 10'd3;
+      retag_top <= group_bottom[11:2] - 10'd3;
   end
 
   // TRACKING
