@@ -171,3 +171,53 @@ Second reading
      - serious
      - Lanes that do not fit one window of a group are gathered one at a time, lowest lane first, and each window is held until its pixel's taps are captured.
      - Two-lane case in the cache pipeline model, and ``test=rotation``.
+
+Clocking revision
+-----------------
+
+The revised clocking of *hutia-eis design plan* (Clock gating, Port registers) was reviewed the same way before its RTL was written, by a reader who had only the requirements and the revised plan and worked cases through the clocks, the reset of each domain, scan shift and capture, and idle power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - With the gyro ingress register under the pose unit gate, a sample that arrives while the gate is closed is lost, and after a core reset the gate waits for a sample that only an open gate can take, so integration never starts.
+     - serious
+     - The ingress register and its valid bit sit on a gate of their own on ``clk``, enabled by the registered ``gyro_ready``. ``gyro_ready`` is clocked every cycle, falls after every handshake and is 1 only while the register can take a sample.
+     - Pose unit bench (``make unit-pose``): no sample is taken before the previous one is integrated. ``test=idle``, ``test=core_reset`` and ``test=timeout`` against the model.
+   * - C2
+     - A pose unit enable raised only while a sample is integrated misses the row pose jobs of a frame, the rows released by the local time and the local time tick, so rows wait for the next sample.
+     - serious
+     - The enable register is loaded from the unit's own work: sequencer not idle, a row waiting or pending, and the frame start, done and error pulses, which are registered first. The local time counter stays outside the unit gate, one gate deep.
+     - Pose unit bench: no register gate is enabled and no sequencer register changes while the unit gate is closed. ``test=1080p60``, ``test=timeout`` and ``test=wrap`` against the model.
+   * - C3
+     - Unit enables raised for as long as a frame runs keep every unit clocked between rows, and at 1080p60, where a row takes 15,432 cycles and the work about 1,000 of them, the clock network alone would take most of the 30% budget.
+     - serious
+     - Every unit gate follows its unit's own work and held data (jobs, buffered groups, reads outstanding, beats held), not a frame flag.
+     - Unit benches of the pose unit, homography unit and packer check that the unit clock is quiet when idle. Power ratios on the new clocking: open until a tree or routed run measures them.
+   * - C4
+     - With one register more on the core's copy of STOP than on the frame start request, a START written together with STOP is acknowledged before the core sees STOP, and with the cache reading a later copy than IDLE, IDLE can read 1 while the cache starts one more read, which a core-only reset then leaves outstanding.
+     - serious
+     - One registered core copy of STOP (reset value 1) serves the acknowledge, the unit enables and IDLE. The request crossing is two registers longer than the STOP path. The cache registers STOP once more and computes its quiet flag from that copy, and IDLE also needs STOP from the cycle before.
+     - Regs unit bench (``make unit-regs``): a START written with STOP while the STOP synchronizer resolves one edge late is not acknowledged. Cache unit bench: no read or gather starts or is outstanding while IDLE is 1. ``test=core_reset``: STOP, IDLE and a core-only reset with the slave not reset.
+   * - C5
+     - A handshake register behind a gate that opens only on traffic (``gyro_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axis_tvalid``) keeps its value through a core reset, so a port offers or accepts a transfer while the logic behind it is in reset.
+     - minor
+     - These registers are clocked every cycle, or their gate is enabled while reset is asserted, and they clear at the first clock edge of the reset.
+     - ``test=core_reset`` checks the four signals low during reset and until two edges after its release (*hutia-eis interface specification*, Resets), and the four-state run of ``scripts/xprop_sim``.
+   * - C6
+     - Each SRAM is one gate deep and its address and data registers two gates deep, so a balanced tree can still clock the SRAM later than its registers and eat the SRAM's hold time at FF, or earlier and cut setup at SS.
+     - minor
+     - The SRAM gate sits inside ``hutia_sram`` on ``clk``, and the bank registers' paths into the SRAM are short. SS setup and FF hold at the SRAM pins are judged in the flow.
+     - Open: judged on the next routed run.
+   * - C7
+     - The plan's enable budgets mixed the gate's own delay into the time left for the enable, so the figures did not add up to the period.
+     - minor
+     - The plan gives the budgets from the clock pin's lead: about 590 ps for a unit gate's enable, 400 ps for an enable from an AXI input and 250 ps from the gyro port.
+     - Document only.

@@ -1,45 +1,131 @@
 hutia-eis integration notes
 ===========================
 
-hutia-eis is one flat hard block. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master and the AXI4-Stream master to the video encoder, and the scan ports. This note lists what the chip team needs beyond the interface specification.
+hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-Placement and pins
-------------------
+Unless a line names another run, figures are from run ``final-6h``, the last routed database (see the README for what it is and what is open). The clocking of the block is being revised after that run (*hutia-eis design plan*, Clock gating and Port registers), so the clock latency, the port register window and the power figures below will change with the next routed run.
 
-- The block is a rectangle twice as wide as tall. The current outline is 268.38 x 136.35 um (core 264.06 x 132.03 um), which is fixed at RTL freeze.
-- Both 128-bit interfaces are on the south edge in the NoC bridge's order, west to east: AXI4-Stream, AR, R, each LSB first. The NoC bridge is meant to abut the south edge.
-- Gyro, APB, clocks, resets and test ports are on the west edge. The gyro budget of 550 ps allows for the sensor hub being across the die.
-- Signals use M1 to M7. M8 and M9 carry power only, and the M9 straps are the block's VDD and VSS pins. The chip grid connects to them from above.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+- The die is a rectangle twice as wide as tall, 270.54 x 135.27 um, with the core 2.16 um inside each edge (266.22 x 130.95 um). This outline is fixed from the placed area at RTL freeze. Run ``final-6h`` was built on the earlier outline of 268.38 x 136.35 um.
+- South edge, west to east: the AXI4-Stream master (``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[1:0]``), then the read address channel (``m_axi_araddr[0]`` to ``[39]``, ``m_axi_arlen``, ``m_axi_arcache``, ``m_axi_arprot``, ``m_axi_arvalid``, ``m_axi_arready``), then the read data channel (``m_axi_rdata[0]`` to ``[127]``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid``, ``m_axi_rready``). That is the NoC bridge's order, each bus LSB first. The 323 pins sit on M5 at a pitch of 0.672 um, centred on the edge, so the NoC bridge can abut the south edge.
+- West edge, south to north: the gyro port, then ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``pclk``, ``presetn``, then the APB4 slave. The gyro port's budget (550 ps) allows for the sensor hub being across the die.
+- Signals use M1 to M7 and pins are on M5 (south) and M4 (west). M8 and M9 carry only the power grid.
+- The LEF abstract has obstructions on M1 to M7 over the whole core and the supply pins on M9. Chip signals may cross the block on M8 and M9 only between the supply straps.
 
-- ``clk`` is 1.0 GHz and ``pclk`` 200 MHz, asynchronous to each other. Every crossing between them is inside the block and is bounded by ``set_max_delay`` of 1 ns in the block's constraints.
-- ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the chip need not synchronize them.
-- The AXI4 read port and the AXI4-Stream port share ``rst_n`` with the interconnect and the encoder's sink. If the chip cannot reset those with the block, software must set STOP and wait for IDLE before asserting ``rst_n`` alone.
-- The block's clock tree has an insertion delay of about 0.7 ns at SS in the first clock tree run. Port budgets are given against the mean clock arrival at the block's registers, so the chip balances its own tree to that arrival.
+Clocks
+------
 
-Constraints
------------
+.. list-table::
+   :header-rows: 1
 
-The block's constraints are ``constraints/func.sdc`` (functional mode) and ``constraints/shift.sdc`` (scan shift). Both are written in ps and fF, the units of the ASAP7 libraries. Port delays are the specification's budgets: 400 ps on the AXI4 and AXI4-Stream ports, 550 ps on the gyro port, 2.25 ns on APB, and 3.0 ns on the scan ports in shift mode.
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 1.0 ns
+     - everything except the APB registers
+   * - ``pclk``
+     - 5.0 ns
+     - APB registers, asynchronous to ``clk``
 
-Test
+- Every crossing between the two clocks is inside the block and bounded by ``set_max_delay`` of 1 ns in the block's constraints. The chip needs no synchronizer of its own.
+- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``final-6h`` the mean arrival at the registers of ``clk`` was 0.374 ns after the port at SS.
+- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``final-6h`` this window was missed (162.9 ps at SS); the revised clocking puts all port registers at the block's edge on one gate level for this reason. Until a routed run meets it, the budgets below hold only against the mean, and a port register may be clocked up to the figure in the README earlier or later.
+
+Port budgets
+------------
+
+Delays are outside the block, before the mean clock arrival of the block's registers, at SS with 5% OCV. The block meets its part of each path in the remaining time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - load and driver
+   * - AXI4-Stream and AXI4 read
+     - 400 ps
+     - 400 ps
+     - 5 fF, driven by ``BUFx4_ASAP7_75t_R``
+   * - gyro
+     - 550 ps
+     - 550 ps
+     - 10 fF, ``BUFx4_ASAP7_75t_R``
+   * - APB4 (on ``pclk``)
+     - 2.25 ns
+     - 2.25 ns
+     - 10 fF, ``BUFx4_ASAP7_75t_R``
+   * - scan ports (shift mode, 100 MHz)
+     - 3.0 ns
+     - 3.0 ns
+     - 10 fF, ``BUFx4_ASAP7_75t_R``
+
+The hold budget of every port is 0 ps: the chip may launch or capture at the mean arrival. The block's constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc`` (ps and fF, the units of the ASAP7 libraries), which state these budgets.
+
+Resets
+------
+
+- ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the chip need not synchronize the release. ``test_mode`` bypasses both synchronizers.
+- Either reset may be asserted alone. What each does to the other domain, and what an access in the first cycle after it sees, is specified in *hutia-eis interface specification*, Resets. The testbench covers each reset alone in mid-traffic (``test=core_reset``, ``test=apb_reset``).
+- The AXI4 read port and the AXI4-Stream port share ``rst_n`` with the interconnect's read port and the encoder's sink, as the AMBA rule for the two ends of an interface requires. Where the chip cannot reset those with the block, a core reset alone must follow the stop procedure below, or beats owed on the read port land in the next frame.
+
+Stop and idle
+-------------
+
+To quiesce the block, software writes ``CTRL.STOP`` = 1 and polls ``STATUS.IDLE``. With STOP set, no new frame, row, gather or read is started. Reads and gathers in flight complete, and beats already formed are still offered on the stream, so the encoder must keep accepting beats until IDLE reads 1. IDLE is 1 once no read is outstanding and the stream is empty. ``rst_n`` may then be asserted alone. Clearing STOP resumes a frame where it stopped.
+
+Between frames, with no START pending, every unit except the pose unit's gyro integration and the APB registers has its clock gated off. There is no power-down mode beyond that.
+
+Supplies and IR drop
+--------------------
+
+- One supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS). The block's supply pins are its M9 straps, which the chip grid connects from above.
+- The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps. The SRAMs' M4 supply pins are reached by a macro grid.
+- Static IR drop was 1.31% (9.16 mV) on VDD and 1.15% (8.05 mV) on VSS in run ``final-6h``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
+
+Power
+-----
+
+Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``final-6h``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - share of the 4K120 load
+     - specification
+   * - idle (no frame, gyro integrating at 8 kHz)
+     - 8.6%
+     - at most 15%
+   * - 1080p60 preview
+     - 18.8%
+     - at most 30%
+   * - 4K120
+     - 13.488 mW (the load itself)
+     -
+
+SRAM power is not in these figures. The SRAM model has only a typical Liberty view, so any SRAM power figure, and the 4 mW per SRAM used for the IR drop, is an estimate.
+
+Scan
 ----
 
-- Full scan with 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Fifteen chains are in the ``clk`` domain and one in the ``pclk`` domain. The four reset-synchronizer flops are the only non-scan flops.
-- Every scan cell drives QN, so each stage inverts the shifted bit. The chain order and length come with the hand-off views.
-- In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+- Full scan with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Fifteen chains are in the ``clk`` domain and one in the ``pclk`` domain. The four reset-synchronizer flops are the only non-scan flops.
+- Shift mode: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz). Every clock gate's test enable is ``scan_en``, so all gated clocks run during shift.
+- Every scan cell drives QN, so each stage inverts the shifted bit. The chain order and length come with the hand-off netlist.
+- Capture uses functional clocks with ``scan_en`` = 0 and ``test_mode`` = 1.
 
-Software
---------
+Timing of SRAM paths
+--------------------
 
-The usual sequence is: program the configuration registers, write LOAD, send gyro samples, then write START for each frame with that frame's T0. A START may be written while the previous frame runs, and the core takes it when that frame ends. STATUS.PENDING shows whether a request is still waiting.
+The ``fakeram_256x64`` SRAMs have a single typical Liberty view, which the constraints derate by 10% at every corner. Every figure that rests on it is an estimate: timing of paths into and out of the SRAMs, the Liberty arcs of the block that pass through an SRAM, and SRAM power.
 
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the SDC. ``make flow`` writes the GDS (``6_final.gds`` among the flow's results), and ``make views`` writes the others into ``build/flow/views``:
+``make flow`` writes the GDS, and ``make views`` writes the others from the final database into ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +133,7 @@ The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the
    * - file
      - content
    * - ``hutia_eis.lef``
-     - abstract of the block, pins and obstructions
+     - abstract of the block: pins, obstructions on M1 to M7, supply pins on M9
    * - ``hutia_eis.v``
      - netlist of the final database
    * - ``hutia_eis.sdc``
@@ -57,4 +143,9 @@ The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the
    * - ``hutia_eis_slow.spef``, ``hutia_eis_fast.spef``
      - parasitics of the final database
 
-Each timing view is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The timing models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the top look better than it is. The block is not signed off (see the README), so the views describe a block with open setup and clock items. Figures that rest on the fakeram SRAM model, which has a single typical Liberty view derated by 10%, are estimates.
+Each timing model is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the chip level look better than it is.
+
+What is not signed off
+----------------------
+
+The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``final-6h`` these were open: setup at SS (-50.4 ps, at the pose unit's clock gate enables from ``gyro_valid``), the port register window (162.9 ps at SS against 50 ps), clock slew (97.9 ps at TT against 60 ps), the throughput at 6 degrees of roll (1159 against 1245 pixels per 1000 cycles), and sign-off's rtl check of the SRAM clock pins, which is a fault of the check and for which ``scripts/sram_clock_gates`` stands in. The views of such a block describe its timing as built, misses included.
