@@ -321,6 +321,12 @@ def case_core_reset():
     case.frame(cfg, pre=samples([212], delay=20, phase=4.0), write=False)
     case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=5.0), write=False, core_reset=True)
     case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=6.0), write=False, core_reset=True)
+
+    # A START pending behind a running frame is taken again after the reset
+    # from the copy it loaded. Its first sample is presented during the reset.
+    case.frame(cfg, pre=samples([212], delay=20, phase=7.0), write=False)
+    cfg = config((384, 32), (288, 6), 260, shift=(-1.9, 1.2), roll=-3.0, t0=fixed(201), tline=fixed(0.5))
+    case.frame(cfg, pre=samples([200, 204, 208], delay=0, phase=8.0), core_reset=True)
     expect(case.beats[0] != case.beats[case.frames[1]["beat_start"]], "core_reset frames must differ")
     return case
 
@@ -330,6 +336,12 @@ def case_apb_reset():
     case = Case(cfg.gyro_gain)
     case.frame(cfg, pre=samples([400, 404, 408], delay=20))
     cfg = config((384, 32), (384, 4), 300, shift=(-2.3, 1.4), roll=-2.5, t0=fixed(401), tline=fixed(1))
+    case.frame(cfg)
+
+    # presetn in the middle of frame 2, with frame 3 pending behind it
+    cfg = config((384, 32), (384, 6), 320, shift=(0.7, -1.6), roll=3.5, t0=fixed(401), tline=fixed(1))
+    case.frame(cfg)
+    cfg = config((384, 32), (288, 4), 280, shift=(-0.9, 2.2), roll=-1.0, t0=fixed(401), tline=fixed(1))
     case.frame(cfg)
     return case
 

@@ -7,6 +7,7 @@ module hutia_tb;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] TICK_CYCLES = 12'h050;
   localparam logic [11:0] QREF_W = 12'h060;
+  localparam logic [11:0] KA = 12'h070;
   localparam logic [11:0] POSE_W = 12'h090;
   localparam logic [11:0] GYRO_TS = 12'h0A0;
   localparam logic [11:0] ID = 12'h0A4;
@@ -213,6 +214,8 @@ module hutia_tb;
   // APB MASTER
   logic [31:0] shadow [64];              // last value written to each register
   bit          apb_owned;                // a transfer to this slave is under way
+  int          pclk_edges;
+  int          apb_reset_edge;           // last pclk edge that saw presetn low
 
   // Whenever this slave is not selected, the shared bus carries other slaves'
   // transfers, with CTRL commands among them, which must change nothing here.
@@ -231,8 +234,10 @@ module hutia_tb;
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
     int waits;
+    int setup_edge;
     apb_owned = 1'b1;
     @(posedge pclk);
+    setup_edge = pclk_edges;
     #APB_SKEW;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -255,6 +260,10 @@ module hutia_tb;
     end while (!apb_pready);
     read_data = apb_prdata;
     error = apb_pslverr;
+
+    // Away from presetn every transfer takes exactly two cycles
+    if (waits != 1 && setup_edge - apb_reset_edge > 4)
+      fail($sformatf("APB transfer to 0x%03h took %0d cycles", address, waits + 1));
 
     #APB_SKEW;
     apb_psel = 1'b0;
@@ -368,7 +377,7 @@ module hutia_tb;
   bit slave_gaps;
   bit slave_arready_random;
   int slave_error_every;
-  bit slave_follows_reset;
+  bit peers_follow_reset;               // the AXI slave and the stream sink share rst_n
   logic [39:0] luma_base;
   logic [39:0] chroma_base;
   int pitch;
@@ -462,7 +471,7 @@ module hutia_tb;
   always @(posedge clk) begin
     int entry;
     bit next_valid;
-    if (!rst_n && slave_follows_reset) begin
+    if (!rst_n && peers_follow_reset) begin
       burst_head = burst_tail;
       burst_beat = 0;
       m_axi_rvalid <= #CLK_SKEW 1'b0;
@@ -511,7 +520,9 @@ module hutia_tb;
   always @(posedge clk) begin
     if (m_axis_tvalid && m_axis_tready && rst_n)
       sink_before_hold--;
-    case (sink_mode)
+    if (!rst_n && peers_follow_reset)
+      m_axis_tready <= #CLK_SKEW 1'b0;
+    else case (sink_mode)
       0: m_axis_tready <= #CLK_SKEW 1'b1;
       1: m_axis_tready <= #CLK_SKEW $urandom_range(1) == 1;
       2: begin
@@ -657,6 +668,25 @@ module hutia_tb;
     end
   end
 
+  // After the quiet window the pose unit is free and the fill buffer empty, so
+  // gyro_ready and m_axi_rready must rise. One cycle of slack is allowed.
+  int wake_edges;
+  bit wake_gyro;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wake_edges <= 0;
+      wake_gyro <= 1'b0;
+    end else if (reset_seen && wake_edges < 4) begin
+      wake_edges <= wake_edges + 1;
+      wake_gyro <= wake_gyro || gyro_ready;
+      if (wake_edges == 3 && !(wake_gyro || gyro_ready))
+        fail("gyro_ready still 0 on the fourth clk edge after the core reset");
+      if (wake_edges == 3 && !m_axi_rready)
+        fail("m_axi_rready still 0 on the fourth clk edge after the core reset");
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n || !reset_seen) begin
       ar_held <= 1'b0;
@@ -670,11 +700,11 @@ module hutia_tb;
     end
   end
 
-  int pclk_edges;
-
   initial pclk_edges = 0;
   always @(posedge pclk) begin
     pclk_edges <= pclk_edges + 1;
+    if (!presetn)
+      apb_reset_edge <= pclk_edges;
     if (!presetn && pclk_edges > 2 && apb_pready)
       fail("APB PREADY was 1 during presetn");
   end
@@ -861,6 +891,8 @@ module hutia_tb;
   endtask
 
   task automatic run_core_reset();
+    logic [31:0] status;
+
     // mid-frame reset with the slave and sink reset alongside
     write_config(0);
     load_config();
@@ -868,7 +900,9 @@ module hutia_tb;
     start_frame();
     expect_frames(0, 0);
     wait_beats(30, 10000);
-    slave_follows_reset = 1'b1;
+    peers_follow_reset = 1'b1;
+    if (burst_head == burst_tail)
+      fail("core_reset: no read outstanding when rst_n was asserted");
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
@@ -899,11 +933,13 @@ module hutia_tb;
     wait_status(32'h2, 32'h2, 200, "IDLE after STOP");
     if (burst_head != burst_tail || m_axis_tvalid)
       fail("IDLE read 1 with reads outstanding or a beat on the stream");
-    slave_follows_reset = 1'b0;
+    peers_follow_reset = 1'b0;
     core_reset(10);
     if (burst_head != burst_tail)
       fail("read issued during or after the core reset while stopped");
     wait_status(32'hFFFF_0006, 32'h2, 100, "FRAME_COUNT 0 and IDLE after the second core reset");
+    wait_status(32'hFFFF_003E, 32'h2, 100, "no flags after the second core reset");
+    check_reset_pose();
     apb_write(CTRL, 32'h0);
     expect_frames(3, 3);
     load_config();
@@ -913,7 +949,7 @@ module hutia_tb;
     check_frame(3, 1);
 
     // reset at the edge that would take the last beat, so the frame never ends
-    slave_follows_reset = 1'b1;
+    peers_follow_reset = 1'b1;
     send_pre(4);
     hold_beat(frame_word(4, F_BEAT_COUNT) - 1);
     start_frame();
@@ -939,6 +975,64 @@ module hutia_tb;
     start_frame();
     wait_all(15000);
     check_frame(6, 1);
+
+    // a START pending behind a running frame, then a core reset
+    send_pre(7);
+    start_frame();
+    expect_frames(7, 7);
+    wait_beats(30, 10000);
+    write_config(8);
+    slave_take_config();
+    apb_write(CTRL, START);
+    apb_read(STATUS, status);
+    if (!status[0])
+      fail("START behind a running frame did not read PENDING");
+    apb_write(KA, 32'h00AB_CDEF);
+    pending_start_reset();
+
+    // the START is taken again from the copy it loaded, not from the later KA
+    wait_gyro();
+    wait_not_pending();
+    send_gyro(frame_word(8, F_PRE_START) + 1, frame_word(8, F_PRE_COUNT) - 1);
+    wait_gyro();
+    wait_all(15000);
+    check_frame(8, 1);
+    wait_pose(8);
+  endtask
+
+  // The reset cuts a frame with reads outstanding, beats held on the stream
+  // and an APB read under way, and the next frame's first sample is
+  // presented before the release.
+  task automatic pending_start_reset();
+    hold_beat(0);
+    wait_cycles(20);
+    if (burst_head == burst_tail || !m_axis_tvalid)
+      fail("core_reset: no read outstanding or no beat held before the reset");
+    fork
+      apb_expect(KA, 32'h00AB_CDEF);
+      begin
+        do
+          @(posedge clk);
+        while (!apb_psel || !apb_owned);
+        #CLK_SKEW;
+        rst_n = 1'b0;
+        wait_cycles(3);
+        send_gyro(frame_word(8, F_PRE_START), 1);
+        wait_cycles(12);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        sink_mode = 0;
+        expect_frames(8, 8);
+      end
+    join
+  endtask
+
+  // Identity and no timestamp, once the status crossing has run after a core reset
+  task automatic check_reset_pose();
+    apb_expect(POSE_W, 32'h0040_0000);
+    for (int c = 1; c < 4; c++)
+      apb_expect(POSE_W + 12'(4 * c), 32'h0);
+    apb_expect(GYRO_TS, 32'h0);
   endtask
 
   task automatic hold_beat(input int count);
@@ -985,7 +1079,7 @@ module hutia_tb;
   task automatic run_apb_reset();
     logic [31:0] value;
     logic error;
-    int waits;
+    int beats;
     write_config(0);
     load_config();
     send_pre(0);
@@ -998,50 +1092,9 @@ module hutia_tb;
     apb_write(CTRL, START | STOP);
     wait_status(32'h3, 32'h3, 200, "IDLE and PENDING after START with STOP");
 
-    // a write held in its access phase during the reset is never accepted
-    apb_owned = 1'b1;
-    @(posedge pclk);
-    #APB_SKEW;
-    presetn = 1'b0;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
-    apb_paddr = QREF_W;
-    apb_pwdata = 32'h0012_3456;
-    apb_pstrb = 4'hF;
-    @(posedge pclk);
-    #APB_SKEW;
-    apb_penable = 1'b1;
-    repeat (6) @(posedge pclk);
-    #APB_SKEW;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    @(posedge pclk);
-
-    // first transfer in the cycle after the release
-    #APB_SKEW;
-    presetn = 1'b1;
-    apb_psel = 1'b1;
-    apb_paddr = TICK_CYCLES;
-    apb_pwdata = 32'h0;
-    apb_pstrb = 4'h0;
-    @(posedge pclk);
-    #APB_SKEW;
-    apb_penable = 1'b1;
-    waits = 0;
-    do begin
-      @(posedge pclk);
-      waits++;
-      if (waits > 20)
-        fail("first APB transfer after presetn never completed");
-    end while (!apb_pready);
-    value = apb_prdata;
-    error = apb_pslverr;
-    #APB_SKEW;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_owned = 1'b0;
+    // first transfer after the release sees reset values
+    apb_reset_held_write(QREF_W, 32'h0012_3456);
+    apb_first_transfer(1'b0, TICK_CYCLES, 32'h0, value, error);
     if (error || value !== 32'd1000)
       fail($sformatf("first read after presetn: TICK_CYCLES 0x%08h, PSLVERR %b", value, error));
     apb_expect(QREF_W, 32'h0040_0000);
@@ -1053,6 +1106,92 @@ module hutia_tb;
     // reached the core runs frame 1 from the held copy
     wait_all(30000);
     check_frame(1, 2);
+
+    // a reset in the middle of frame 2, with reads outstanding and frame 3 pending
+    write_config(2);
+    load_config();
+    start_frame();
+    expect_frames(2, 3);
+    wait_beats(40, 10000);
+    write_config(3);
+    apb_write(CTRL, START);
+    wait_cycles(150);
+    if (burst_head == burst_tail)
+      fail("apb_reset: no read outstanding when presetn was asserted");
+    beats = beat_count;
+    apb_reset_held_write(KA, 32'h0076_5432);
+    if (beat_count == beats)
+      fail("apb_reset: no beat on the stream while presetn was asserted");
+    apb_first_transfer(1'b0, STATUS, 32'h0, value, error);
+    if (error || !value[0])
+      fail($sformatf("first read after presetn in frame 2: STATUS 0x%08h, PSLVERR %b, PENDING expected", value, error));
+    apb_expect(KA, 32'h0);
+    wait_all(30000);
+    check_frame(3, 4);
+
+    // a write as the first transfer after the release
+    apb_reset_held_write(12'h064, 32'h0000_1357);
+    apb_first_transfer(1'b1, QREF_W, 32'h0013_5790, value, error);
+    if (error)
+      fail("first write after presetn got PSLVERR");
+    apb_expect(QREF_W, 32'h0013_5790);
+    apb_expect(12'h064, 32'h0);
+  endtask
+
+  // presetn falls with the setup phase of a write, which then waits in its
+  // access phase until psel falls during the reset
+  task automatic apb_reset_held_write(input logic [11:0] address, input logic [31:0] data);
+    apb_owned = 1'b1;
+    @(posedge pclk);
+    #APB_SKEW;
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = 4'hF;
+    @(posedge pclk);
+    #APB_SKEW;
+    apb_penable = 1'b1;
+    repeat (6) @(posedge pclk);
+    #APB_SKEW;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    @(posedge pclk);
+  endtask
+
+  // presetn rises with the setup phase of the first transfer
+  task automatic apb_first_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data, output logic error);
+    int waits;
+    #APB_SKEW;
+    presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    @(posedge pclk);
+    #APB_SKEW;
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+      if (waits > 20)
+        fail("first APB transfer after presetn never completed");
+    end while (!apb_pready);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    #APB_SKEW;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_owned = 1'b0;
+    if (write && !error)
+      shadow[address[7:2]] = data;
   endtask
 
   task automatic run_errors();
@@ -1216,7 +1355,7 @@ module hutia_tb;
     slave_gaps = 1'b0;
     slave_arready_random = 1'b0;
     slave_error_every = 0;
-    slave_follows_reset = 1'b1;
+    peers_follow_reset = 1'b1;
     burst_head = 0;
     burst_tail = 0;
     burst_beat = 0;
@@ -1242,6 +1381,9 @@ module hutia_tb;
     quiet_required = 1'b0;
     release_edges = 0;
     ar_held = 1'b0;
+    wake_edges = 4;
+    wake_gyro = 1'b0;
+    apb_reset_edge = 0;
     for (int i = 0; i < 64; i++)
       shadow[i] = 32'h0;
 
