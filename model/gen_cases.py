@@ -200,6 +200,24 @@ def case_1080p60():
     record = case.frame(cfg, pre=samples([1000, 1008], delay=50), slack=3000)
     expect(record["gyro_timeout"] and not record["history_miss"], "1080p60 rows must wait for the local time")
     expect([r[1] for r in case.rows] == [3858, 19290, 19290], "1080p60 rows are not one line apart")
+
+    # Full margin at 8 kHz and 10 degrees of roll. The 32 entries span 31 sample
+    # periods of 125 units, and a row is released by the first sample more than
+    # MARGIN past it, up to 125 units later, so 3,750 is the largest margin that
+    # keeps every bracket in the history. The last sample before the frame sits
+    # exactly MARGIN past row 0, which it must not release, and the next one
+    # releases the rows with the oldest entry as their bracket.
+    margin = 3750
+    stamps = [1133 + 125 * k for k in range(33)]
+    row_zero = stamps[1]
+    cfg = config((1920, 1080), (1920, 2), 1100, out_centre=(960, 1), shift=(2.1, -1.7), roll=10.0,
+                 t0=fixed(row_zero + 0.25), tline=fixed(15.432), margin=margin)
+    stream = samples(stamps, delay=20, phase=1.5)
+    record = case.frame(cfg, pre=stream[:32], during=[(1500, stream[32][1])])
+    expect(not record["gyro_timeout"] and not record["history_miss"], "1080p60 full margin must interpolate")
+    expect(stamps[31] - m.row_time_int(cfg, 0) == margin, "1080p60 row 0 is not at the margin")
+    expect(case.pose.history[0][0] == m.row_time_int(cfg, 0), "1080p60 row 0 does not use the oldest entry")
+    expect(all(r[0] == len(case.gyro) - 1 for r in case.rows[3:]), "1080p60 rows are not released by the last sample")
     return case
 
 

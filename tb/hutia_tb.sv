@@ -832,6 +832,10 @@ module hutia_tb;
     if (expect_index != expect_end)
       fail("1080p60: the frame did not finish inside its 30,864-cycle window");
     check_frame(0, 1);
+
+    // full history margin, after the power window
+    run_frame(1, 2, 12000);
+    wait_pose(1);
   endtask
 
   // output pixels per 1000 cycles from the first read to the last beat
