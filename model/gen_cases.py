@@ -304,7 +304,24 @@ def case_edges():
             continue
         if all(w > 1 << 32 for row in rows for u, w in span_numerators(row, cfg)) and inside_share(cfg, rows) > 0.8:
             case.frame(cfg)
+
+    # A zoom of 1/30, so every span reaches nine or more column groups, and more
+    # spans than the cache tracks at once
+    cfg = config((2880, 192), (96, 6), 300, src_f=9000, t0=fixed(104), tline=fixed(0.5))
+    rows = m.coord_rows(cfg, lambda y: case.pose.q)
+    expect(min(span_groups(cfg, rows)) >= 9 and len(span_groups(cfg, rows)) > 32, "edges: spans of nine groups missing")
+    case.frame(cfg)
     return case
+
+
+def span_groups(cfg, rows):
+    counts = []
+    for row in rows:
+        group = 24 if row["chroma"] else 48
+        for k in range(0, len(row["pixels"]), 16):
+            columns = [c for u, v in row["pixels"][k:k + 16] for c in m.footprint(u, v, row["chroma"], cfg)[0]]
+            counts.append(max(columns) // group - min(columns) // group + 1)
+    return counts
 
 
 def span_numerators(row, cfg):

@@ -22,7 +22,7 @@ module hutia_tb;
   localparam int GYRO_SIZE = 256;
   localparam int BEAT_SIZE = 16384;
   localparam int ROW_SIZE = 1024;
-  localparam int FRAME_SIZE = 16 * 17;
+  localparam int FRAME_SIZE = 16 * 18;     // header, 16 frames and the end mark
 
   localparam int F_APB_START = 0;
   localparam int F_APB_COUNT = 1;
@@ -889,6 +889,15 @@ module hutia_tb;
       run_frame(f, f + 1, limit);
   endtask
 
+  // The last frame zooms out 30 times, so it waits on read latency more
+  // than anything else and is read with a short one.
+  task automatic run_edges();
+    for (int f = 0; f < frame_total - 1; f++)
+      run_frame(f, f + 1, 20000);
+    slave_latency = 40;
+    run_frame(frame_total - 1, frame_total, 20000);
+  endtask
+
   task automatic run_wrap();
     run_frame(0, 1, 20000);
     wait_pose(0);
@@ -1408,7 +1417,7 @@ module hutia_tb;
       "4k120": run_4k120();
       "edges": begin
         sink_mode = 1;
-        run_frames(20000);
+        run_edges();
       end
       "wrap": begin
         slave_gaps = 1'b1;
