@@ -29,12 +29,12 @@ First review
      - A core reset with 32 bursts in flight leaves beats owed by the interconnect on the single ID, and they land in the new frame's fills.
      - serious
      - The AXI4 and AXI4-Stream ports share ``rst_n`` with their peers. A stop bit with an idle status lets software quiesce before a core-only reset.
-     - ``test=core_reset``: a mid-frame core reset with the slave and sink reset alongside, then a correct frame; and STOP, IDLE, core reset with the slave not reset.
+     - ``test=core_reset``: a mid-frame core reset with the slave and sink reset alongside, then a correct frame; and STOP, IDLE, core reset with the slave not reset. A later reset cuts a frame with reads outstanding, a START pending and an APB read under way, and the START then runs exactly once from the copy it loaded.
    * - S4
      - Tag valid bits and the packer's skid buffer keep state through a core reset because their clock enables are 0, so stale beats or hits follow the reset.
      - serious
      - Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted.
-     - ``test=core_reset``: the first beat after the reset carries the frame mark and matches the model.
+     - ``test=core_reset``: the first beat after the reset carries the frame mark and matches the model, also after a reset that finds both entries of the skid buffer full with the sink's ready low.
    * - S5
      - With ``m_axis_tready`` held low, a frozen gather loses its SRAM read data or reads later than the fill scheduler assumed and collides with a fill write on a single-port bank.
      - serious
@@ -44,12 +44,12 @@ First review
      - (a) At 60 degrees of roll a group's pixels need rows 3 to 18, which no 16-row window holds, and the waiting pixel sits on a slot that may not be re-tagged. (b) A span's bounding box requests a row that group 0 never uses, the slot is re-tagged while that fill is in flight, and the late fill lands as valid in the new group.
      - serious
      - Re-tag a slot only when no gather that hit it is in flight and no fill for its tag is outstanding or buffered. A miss holds nothing and is replayed, and a pixel outside its window moves the window.
-     - Both cases in the cache protocol models (``make model``), and ``test=rotation``, a large rotation that must complete and match the model.
+     - Both cases in the cache protocol models (``make model``), and ``test=rotation``, a large rotation that must complete and match the model. The last frame of ``test=edges`` zooms out 30 times, so each of its 45 spans holds nine or more slots while it is tracked.
    * - S7
      - The sampler and packer do not fit at the west end of the SRAM row: about 1,500 um2 up to the row top against about 1,440 um2 of cells.
      - serious
      - Gather crossbar and samplers north of the row centre, packer north of the row's west end with its output registers in the south band.
-     - Trial placement (run ``place-1``): the SRAM row with logic in its channels places at 54% with no sampler path among the worst. The congestion map is judged at global route, which has not run yet (open).
+     - Trial placement (run ``place-1``): the SRAM row with logic in its channels places at 54% with no sampler path among the worst. Global routing of run ``final-6`` found no overflow on any layer.
 
 Minor findings
 --------------
@@ -102,7 +102,7 @@ Minor findings
      - A ``presetn`` edge within 1 ns of the core's copy edge could tear the configuration copy.
      - minor
      - A held copy, loaded when the request rises and not cleared by ``presetn``.
-     - ``test=apb_reset``, and the crossings check of sign-off.
+     - ``test=apb_reset``: a START held behind a stopped frame, and another behind a running frame with reads outstanding, each run from the held copy after ``presetn``. Also the crossings check of sign-off.
    * - M9
      - The 8,000 um2 logic estimate left out scan flops, taps, port buffers and repair, which put placed utilization near 59%.
      - minor
@@ -122,7 +122,7 @@ Minor findings
      - At three lanes the chroma lead is 120 cycles and chroma fill traffic 1.0 beat a cycle.
      - minor
      - 48 outstanding bursts, and the plan re-derives lead and row times if three lanes are chosen.
-     - Not applicable at two lanes.
+     - Not applicable at two lanes, the only configuration built. The testbench's AXI slave fails any run with more than 48 bursts outstanding.
    * - M13
      - The usable prefetch lead is 15 groups (180 chroma cycles at two lanes), leaving little margin over 150 cycles.
      - minor
@@ -150,7 +150,7 @@ Second reading
      - In 1080p60 at 10 degrees a row reaches 167 rows further down, 2.57 ms of readout, but 16 samples at 8 kHz span 1.875 ms, so every row takes the oldest pose.
      - serious
      - A 32-entry history (3.875 ms), and the plan derives the margin against it.
-     - Model and pose unit tests of the history. A bench run at the full margin is not in the bench yet (open).
+     - Model and pose unit tests of the history, and the second frame of ``test=1080p60``: 1080p at 10 degrees of roll with samples 125 units apart and ``MARGIN`` = 3,750, the largest margin that keeps every bracket in the 32 entries. Row 0 waits for the sample after the one exactly ``MARGIN`` past it and takes the oldest entry as its bracket, against the model.
    * - R3
      - After a gyro timeout the timeout condition stays true, each row starts at once, and after about 18 rows the engine reads lines the ISP has not written.
      - serious
