@@ -44,7 +44,7 @@ First review
      - (a) At 60 degrees of roll a group's pixels need rows 3 to 18, which no 16-row window holds, and the waiting pixel sits on a slot that may not be re-tagged. (b) A span's bounding box requests a row that group 0 never uses, the slot is re-tagged while that fill is in flight, and the late fill lands as valid in the new group.
      - serious
      - Re-tag a slot only when no gather that hit it is in flight and no fill for its tag is outstanding or buffered. A miss holds nothing and is replayed, and a pixel outside its window moves the window.
-     - Both cases in the cache protocol models (``make model``), and ``test=rotation``, a large rotation that must complete and match the model. The last frame of ``test=edges`` zooms out 30 times, so each of its 45 spans holds nine or more slots while it is tracked.
+     - Both cases in the cache protocol models (``make model``), and ``test=rotation``, a large rotation that must complete and match the model. The last frame of ``test=edges`` zooms out 30 times, so each of its 45 spans, more than the span queue holds, reaches nine or more column groups.
    * - S7
      - The sampler and packer do not fit at the west end of the SRAM row: about 1,500 um2 up to the row top against about 1,440 um2 of cells.
      - serious

@@ -306,7 +306,7 @@ def case_edges():
             case.frame(cfg)
 
     # A zoom of 1/30, so every span reaches nine or more column groups, and more
-    # spans than the cache tracks at once
+    # spans than the 32-entry span queue holds
     cfg = config((2880, 192), (96, 6), 300, src_f=9000, t0=fixed(104), tline=fixed(0.5))
     rows = m.coord_rows(cfg, lambda y: case.pose.q)
     expect(min(span_groups(cfg, rows)) >= 9 and len(span_groups(cfg, rows)) > 32, "edges: spans of nine groups missing")
