@@ -34,7 +34,7 @@ First review
      - Tag valid bits and the packer's skid buffer keep state through a core reset because their clock enables are 0, so stale beats or hits follow the reset.
      - serious
      - Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted.
-     - ``test=core_reset``: the first beat after the reset carries the frame mark and matches the model, also after a reset that finds both entries of the skid buffer full with the sink's ready low.
+     - ``test=core_reset``: the first beat after the reset carries the frame mark and matches the model, also after a reset that comes while the sink has held ``m_axis_tready`` low for 20 cycles with a beat waiting, and keeps it low through the reset.
    * - S5
      - With ``m_axis_tready`` held low, a frozen gather loses its SRAM read data or reads later than the fill scheduler assumed and collides with a fill write on a single-port bank.
      - serious
