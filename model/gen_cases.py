@@ -200,6 +200,24 @@ def case_1080p60():
     record = case.frame(cfg, pre=samples([1000, 1008], delay=50), slack=3000)
     expect(record["gyro_timeout"] and not record["history_miss"], "1080p60 rows must wait for the local time")
     expect([r[1] for r in case.rows] == [3858, 19290, 19290], "1080p60 rows are not one line apart")
+
+    # Full margin at 8 kHz and 10 degrees of roll. The 32 entries span 31 sample
+    # periods of 125 units, and a row is released by the first sample more than
+    # MARGIN past it, up to 125 units later, so 3,750 is the largest margin that
+    # keeps every bracket in the history. The last sample before the frame sits
+    # exactly MARGIN past row 0, which it must not release, and the next one
+    # releases the rows with the oldest entry as their bracket.
+    margin = 3750
+    stamps = [1133 + 125 * k for k in range(33)]
+    row_zero = stamps[1]
+    cfg = config((1920, 1080), (1920, 2), 1100, out_centre=(960, 1), shift=(2.1, -1.7), roll=10.0,
+                 t0=fixed(row_zero + 0.25), tline=fixed(15.432), margin=margin)
+    stream = samples(stamps, delay=20, phase=1.5)
+    record = case.frame(cfg, pre=stream[:32], during=[(1500, stream[32][1])])
+    expect(not record["gyro_timeout"] and not record["history_miss"], "1080p60 full margin must interpolate")
+    expect(stamps[31] - m.row_time_int(cfg, 0) == margin, "1080p60 row 0 is not at the margin")
+    expect(case.pose.history[0][0] == m.row_time_int(cfg, 0), "1080p60 row 0 does not use the oldest entry")
+    expect(all(r[0] == len(case.gyro) - 1 for r in case.rows[3:]), "1080p60 rows are not released by the last sample")
     return case
 
 
@@ -286,7 +304,24 @@ def case_edges():
             continue
         if all(w > 1 << 32 for row in rows for u, w in span_numerators(row, cfg)) and inside_share(cfg, rows) > 0.8:
             case.frame(cfg)
+
+    # A zoom of 1/30, so every span reaches nine or more column groups, and more
+    # spans than the 32-entry span queue holds
+    cfg = config((2880, 192), (96, 6), 300, src_f=9000, t0=fixed(104), tline=fixed(0.5))
+    rows = m.coord_rows(cfg, lambda y: case.pose.q)
+    expect(min(span_groups(cfg, rows)) >= 9 and len(span_groups(cfg, rows)) > 32, "edges: spans of nine groups missing")
+    case.frame(cfg)
     return case
+
+
+def span_groups(cfg, rows):
+    counts = []
+    for row in rows:
+        group = 24 if row["chroma"] else 48
+        for k in range(0, len(row["pixels"]), 16):
+            columns = [c for u, v in row["pixels"][k:k + 16] for c in m.footprint(u, v, row["chroma"], cfg)[0]]
+            counts.append(max(columns) // group - min(columns) // group + 1)
+    return counts
 
 
 def span_numerators(row, cfg):
@@ -321,6 +356,12 @@ def case_core_reset():
     case.frame(cfg, pre=samples([212], delay=20, phase=4.0), write=False)
     case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=5.0), write=False, core_reset=True)
     case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=6.0), write=False, core_reset=True)
+
+    # A START pending behind a running frame is taken again after the reset
+    # from the copy it loaded. Its first sample is presented during the reset.
+    case.frame(cfg, pre=samples([212], delay=20, phase=7.0), write=False)
+    cfg = config((384, 32), (288, 6), 260, shift=(-1.9, 1.2), roll=-3.0, t0=fixed(201), tline=fixed(0.5))
+    case.frame(cfg, pre=samples([200, 204, 208], delay=0, phase=8.0), core_reset=True)
     expect(case.beats[0] != case.beats[case.frames[1]["beat_start"]], "core_reset frames must differ")
     return case
 
@@ -330,6 +371,12 @@ def case_apb_reset():
     case = Case(cfg.gyro_gain)
     case.frame(cfg, pre=samples([400, 404, 408], delay=20))
     cfg = config((384, 32), (384, 4), 300, shift=(-2.3, 1.4), roll=-2.5, t0=fixed(401), tline=fixed(1))
+    case.frame(cfg)
+
+    # presetn in the middle of frame 2, with frame 3 pending behind it
+    cfg = config((384, 32), (384, 6), 320, shift=(0.7, -1.6), roll=3.5, t0=fixed(401), tline=fixed(1))
+    case.frame(cfg)
+    cfg = config((384, 32), (288, 4), 280, shift=(-0.9, 2.2), roll=-1.0, t0=fixed(401), tline=fixed(1))
     case.frame(cfg)
     return case
 
