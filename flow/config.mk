@@ -74,13 +74,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HUTIA_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(HUTIA_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Clock gate pins are balanced as plain sinks, so a register arrives about
-# 100 to 125 ps later for each gate above it. With the tree builder's own
-# estimate of the branch below each gate, the cache unit gate was clocked
-# early and the free clock buffered: setup -361.5 ps at its enable before
-# repair, and idle power at 13.9% of the 4K120 load (run record Clock
-# arrival by gate depth).
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
+# The tree builder's own estimate of the branch below each clock gate
+# balances registers one and two gates deep, which the port budgets rest on:
+# in the tree-only trial of the clocking revision, port registers stood within
+# 40.7 ps of the mean at SS, against 233.6 ps with -no_insertion_delay (run
+# record Clock tree of the clocking revision). Each gate's clock pin is then
+# early by the delay of its branch, so every gate enable comes from registered
+# state.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)"
 export HUTIA_SDC              = $(SDC_FILE)
 export HUTIA_GATE_SINKS       = 128
 export HOLD_SLACK_MARGIN      = 10

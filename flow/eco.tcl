@@ -10,6 +10,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_hold.spef
 }
 
+# PORT BUDGETS
+# Port budgets count from the routed tree's mean clock arrival, not the tree
+# stage's estimate that 5_1_grt.sdc holds. The SDC is read again on the
+# extracted wires, and the SPEF again after it, since a load set later is
+# timed wrongly until then.
+set ::clock_tree_built 1
+source $::env(HUTIA_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_hold.spef
+}
+
 puts "eco.tcl: before the ECO"
 report_worst_slack -max
 report_tns -max

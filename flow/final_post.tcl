@@ -6,6 +6,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# PORT BUDGETS
+# The closing figures count the port budgets from the final tree's mean clock
+# arrival, as sign-off does. The SDC is read again on the extracted wires, and
+# the SPEF again after it, since a load set later is timed wrongly until then.
+set ::clock_tree_built 1
+source $::env(HUTIA_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
 # CLOSING FIGURES
 puts "final_post.tcl: after reading the SPEF for each corner"
 report_worst_slack -max

@@ -25,3 +25,20 @@ set ::env(SLEW_MARGIN) 20
 # routing here reserves more of M2 and M3, so that it moves wires up.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
+
+# PORT BUDGETS
+# Port budgets count from the mean clock arrival at the registers, and the
+# global route's parasitics move it from the tree stage's estimate (final-6h:
+# the flow's last report read -31.35 ps where sign-off read -50.4 ps). The SDC
+# is read again once the stage has estimated them, ahead of its repair, and
+# the parasitics estimated again for the loads it sets.
+rename repair_design_helper hutia_repair_design_helper
+proc repair_design_helper {} {
+  set ::clock_tree_built 1
+  source $::env(HUTIA_SDC)
+  estimate_parasitics -global_routing
+  puts "grt_pre.tcl: port budgets from the global route's clock arrivals"
+  report_worst_slack -max
+  report_worst_slack -min
+  hutia_repair_design_helper
+}

@@ -6,7 +6,10 @@
 # clocked at 175 ps against 654 ps at the flops, setup -230 ps at ENA).
 #
 # Here every gate with more than HUTIA_GATE_SINKS clock sinks is split into
-# clones, one for each compact group of sinks, placed at the group's centre.
+# clones, one for each compact group of sinks, and every gate and clone is
+# placed at the centre of its sinks. Left where the placer put it, near its
+# enable logic, a gate drove its leaf net from up to 70 um away, which broke
+# the clock slew limit (final-6: the fill buffer's slot and fill word gates).
 # Each clone copies every input connection of the gate (CLK, ENA, SE), so
 # each register sees the same gated clock function as before; only the
 # clock net below the gate is divided. Gates that feed other gates are split
@@ -25,7 +28,7 @@ proc hutia_gate_sinks {net} {
 }
 
 proc hutia_sink_point {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -85,7 +88,7 @@ proc hutia_clone_gates {limit} {
     set name [$gate getName]
     set gclk [[$gate findITerm GCLK] getNet]
     set sinks [hutia_gate_sinks $gclk]
-    if {[llength $sinks] <= $limit} continue
+    if {[llength $sinks] == 0} continue
 
     set points {}
     foreach iterm $sinks {
@@ -93,6 +96,9 @@ proc hutia_clone_gates {limit} {
       lappend points [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set groups [hutia_split_groups $points $limit]
+    if {[llength $groups] > 1} {
+      incr split
+    }
 
     set master [$gate getMaster]
     set index 0
@@ -135,7 +141,6 @@ proc hutia_clone_gates {limit} {
       $target setPlacementStatus PLACED
       incr index
     }
-    incr split
   }
-  puts "icg_clone.tcl: [llength $gates] clock gates, $split split into $clones more, at most $limit sinks each"
+  puts "icg_clone.tcl: [llength $gates] clock gates, $split split into $clones more, at most $limit sinks each, each at its sinks' centre"
 }
