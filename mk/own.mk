@@ -13,11 +13,10 @@ OWN_FINAL_ODB := $(wildcard $(OWN_RESULTS)/6_final.odb)
 OWN_ODB     ?= $(if $(OWN_FINAL_ODB),$(OWN_FINAL_ODB),$(OWN_RESULTS)/3_3_place_gp.odb)
 OWN_CHAINS  ?= $(OWN_RESULTS)/scan_chains.txt
 OWN_SPEF    ?= $(wildcard $(OWN_RESULTS)/6_final.spef)
-OWN_SYNTH   ?= $(OWN_RESULTS)/1_2_yosys.v
 
-.PHONY: own-checks own-xprop own-xprop-netlist own-scan own-vt own-power own-sram own-checks-fail
+.PHONY: own-checks own-xprop own-xprop-netlist own-scan own-vt own-power own-checks-fail
 
-own-checks: own-xprop own-xprop-netlist own-scan own-vt own-power own-sram
+own-checks: own-xprop own-xprop-netlist own-scan own-vt own-power
 
 own-xprop:
 	scripts/xprop_sim --work $(OWN_BUILD)/xprop_rtl
@@ -33,11 +32,6 @@ own-vt:
 
 own-power:
 	scripts/power_ratios --netlist $(OWN_NETLIST) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --work $(OWN_BUILD)/power
-
-# Stands in for sign-off's rtl comparison of the SRAM clock pins, which does
-# not match a clock gate copy whose only load is an SRAM (signoff/pending)
-own-sram:
-	scripts/sram_clock_gates --synth $(OWN_SYNTH) --final $(OWN_NETLIST)
 
 # Each check must reject its bad input, with the reason in its table
 OWN_FAIL := $(OWN_BUILD)/fail
@@ -55,21 +49,17 @@ own-checks-fail:
 	grep -F "SLVT share 40.00% is above 35%" $(OWN_FAIL)/vt.log
 	! scripts/power_ratios --reports tests/cases/own_power_bad > $(OWN_FAIL)/power.log 2>&1
 	grep -F "has no power row for Macro" $(OWN_FAIL)/power.log
-	! scripts/sram_clock_gates --synth tests/cases/own_sram_clock_bad/synth.v \
-		--final tests/cases/own_sram_clock_bad/final.v > $(OWN_FAIL)/sram.log 2>&1
-	grep -E "icg_sram0 +FAIL ENA of " $(OWN_FAIL)/sram.log
 	@echo "own-checks-fail: every check rejected its bad input"
 
 # Own checks of the final results, each under a key. A check that misses a
 # limit in one of its table rows counts as open only while its key stands in
 # signoff/pending; a crash or a missing input fails whatever is listed.
-OWN_KEYS := own_xprop_rtl own_xprop_netlist own_scan_shift own_slvt_share own_power_ratios own_sram_clock_gates
+OWN_KEYS := own_xprop_rtl own_xprop_netlist own_scan_shift own_slvt_share own_power_ratios
 own_xprop_rtl_cmd      = scripts/xprop_sim --work $(OWN_BUILD)/xprop_rtl
 own_xprop_netlist_cmd  = scripts/xprop_sim --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/xprop_netlist
 own_scan_shift_cmd     = scripts/scan_shift_sim --odb $(OWN_ODB) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan
 own_slvt_share_cmd     = scripts/vt_share $(OWN_ODB)
 own_power_ratios_cmd   = scripts/power_ratios --netlist $(OWN_NETLIST) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --work $(OWN_BUILD)/power
-own_sram_clock_gates_cmd = scripts/sram_clock_gates --synth $(OWN_SYNTH) --final $(OWN_NETLIST)
 
 .PHONY: own-signoff
 own-signoff:

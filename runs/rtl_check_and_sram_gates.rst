@@ -45,3 +45,26 @@ The design keeps the copies: they clock each SRAM one gate below the tree (*Spre
     cache.gather.bank[0].sram.macro  cache.unit_gate.icg  cache.unit_gate.icg_sram0  FAIL ENA of cache.unit_gate.icg_sram0 comes from other_enable, of cache.unit_gate.icg from unit_enable
 
 On ``final-6``'s tree stage database (after the tree and its repair) the rtl check reports the same picture, 2,024 of 17,709 registers and the 8 SRAM clock pins (1,277 s), and the own check passes for all 8 SRAMs on its netlist. Not run: either check on a routed or final netlist.
+
+SRAM gates in the RTL
+---------------------
+
+The clocking revision gives each SRAM a clock gate of its own inside ``hutia_sram``, on ``clk`` and enabled with the cache's unit gate, so the flow no longer makes SRAM gate copies (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl`` lost those steps). The check was run again the same way, in a scratch configuration equal to ``signoff/hutia_eis.toml`` but for ``[files]``, on the scan netlist (``1_synth.odb`` after ``flow/scan_swap.tcl``) of the RTL of merge d8526ba:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - rtl: registers
+     - rtl: macros
+     - time
+   * - ``[[retimed]]`` as committed before
+     - 3,683 of 18,217 differ: ``cache.ahead_slot``, ``cache.prefetch.request_index`` and the registers that read them; 5 registers of the new RTL without a partner (``pose.start_event``, ``packer.stop_before``, ``cache.fetch.fill_buffer.read_pointer``, ``cache.ahead_slot``, ``cache.prefetch.request_index``)
+     - pass
+     - 496 s
+   * - with those five added to ``[[retimed]]``
+     - pass
+     - pass
+     - 413 s
+
+The five are registers that synthesis merged or recoded: ``pose.start_event`` and ``packer.stop_before`` hold the same next state as the cache's copies of the frame start and of STOP, and the other three are merged with equal bits elsewhere in the cache. With them listed, every register and all 8 SRAM clock pins match the RTL, so the two ``tool:`` rows left ``signoff/pending`` and ``scripts/sram_clock_gates``, which stood in for them, was retired. Not run yet: the check on a final netlist of the new RTL (the clock gate clones of ``flow/icg_clone.tcl`` passed it on ``final-6``'s netlist, first table).

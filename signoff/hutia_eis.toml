@@ -34,8 +34,12 @@ registers = ["pose.history*"]
 reason = "synthesis maps the pose history shift array as a memory and names its bits by a flat index under its first entry"
 
 [[retimed]]
-registers = ["cache.gather.issue_address*", "cache.gather.select_address*", "cache.gather.issue_bank*", "cache.gather.select_bank*", "cache.gather.select_position*", "cache.gather.address_bank*", "cache.gather.address_position*", "cache.gather.read_bank*", "cache.gather.read_position*", "cache.gather.cross_position*", "cache.gather.word_written*", "cache.issue_index_top*", "cache.issue_index_bottom*", "cache.issue_slot*", "cache.input_count*", "cache.fetch.request_queue.entry*", "cache.prefetch.check_first", "cache.prefetch.check_last", "coord.terms_*", "coord.step_*", "coord.lane*.interpolator.partial_sum_*", "homography.start_value*", "pose.start_value*", "gen_sampler*.sampler.fraction_y*", "gen_sampler*.sampler.stage1_valid"]
+registers = ["cache.gather.issue_address*", "cache.gather.select_address*", "cache.gather.issue_bank*", "cache.gather.select_bank*", "cache.gather.select_position*", "cache.gather.address_bank*", "cache.gather.address_position*", "cache.gather.read_bank*", "cache.gather.read_position*", "cache.gather.cross_position*", "cache.gather.word_written*", "cache.issue_index_top*", "cache.issue_index_bottom*", "cache.issue_slot*", "cache.input_count*", "cache.fetch.request_queue.entry*", "cache.prefetch.check_first", "cache.prefetch.check_last", "coord.terms_*", "coord.step_*", "coord.lane*.interpolator.partial_sum_*", "homography.start_value*", "pose.start_value*", "gen_sampler*.sampler.fraction_y*", "gen_sampler*.sampler.stage1_valid", "cache.ahead_slot*", "cache.prefetch.request_index*", "cache.fetch.fill_buffer.read_pointer*"]
 reason = "synthesis merges register bits whose next states are equal and removes constant ones, and renames two 2-bit counters, so these RTL registers have no partner of their own in the netlist"
+
+[[retimed]]
+registers = ["pose.start_event", "packer.stop_before"]
+reason = "registered copies of frame_start and of the core's stop level, which synthesis merges with the cache's own copies (cache.start_local, cache.stop_local) because their next states are equal"
 
 [[crossing]]
 scheme = "synchroniser"
