@@ -580,6 +580,7 @@ module hutia_cache
     .clk      (cache_clk),
     .reset_n  (reset_n),
     .scan_en  (scan_en),
+    .write    (pix_valid && pix_ready),
     .push     (pix_valid && pix_ready),
     .push_data({split_quotient, split_remainder, split_odd, split_column_clamped, split_row, split_row_clamped, split_weight,
                 pix_chroma, pix_frame_first, pix_row_last, pix_frame_last}),

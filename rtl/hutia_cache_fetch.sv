@@ -66,6 +66,7 @@ module hutia_cache_fetch (
     .clk      (clk),
     .reset_n  (reset_n),
     .scan_en  (scan_en),
+    .write    (request_ready),
     .push     (request_valid && request_ready),
     .push_data({request_chroma, request_group, request_row, request_slot, request_index}),
     .pop      (queue_pop),
@@ -74,6 +75,18 @@ module hutia_cache_fetch (
   );
 
   assign request_ready = queue_count != 3'd4;
+
+  // QUEUE HEAD
+  // The head of the queue is registered, so that the address products start
+  // from a register and not from the queue's read select.
+  logic        head_valid;
+  logic        head_take;
+  logic        head_clk;
+  logic        head_chroma;
+  logic [7:0]  head_group;
+  logic [11:0] head_row;
+  logic [3:0]  head_slot;
+  logic [3:0]  head_index;
 
   // ADDRESS PRODUCTS
   // The row times pitch product is split in two 6-bit halves so that each
@@ -87,21 +100,37 @@ module hutia_cache_fetch (
   logic [3:0]  product_slot;
   logic [3:0]  product_index;
 
-  assign queue_pop = queue_count != '0 && (!product_valid || address_load);
+  assign head_take = head_valid && (!product_valid || address_load);
+  assign queue_pop = queue_count != '0 && (!head_valid || head_take);
+
+  hutia_clock_gate head_gate (
+    .clk        (clk),
+    .enable     (queue_pop || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_chroma <= queue_chroma;
+    head_group <= queue_group;
+    head_row <= queue_row;
+    head_slot <= queue_slot;
+    head_index <= queue_index;
+  end
 
   hutia_clock_gate product_gate (
     .clk        (clk),
-    .enable     (queue_pop || !reset_n),
+    .enable     (head_take || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_high <= 20'(queue_row[11:6]) * 20'(pitch);
-    product_low <= 20'(queue_row[5:0]) * 20'(pitch);
-    base_group <= (queue_chroma ? chroma_base : luma_base) + 34'(queue_group);
-    product_slot <= queue_slot;
-    product_index <= queue_index;
+    product_high <= 20'(head_row[11:6]) * 20'(pitch);
+    product_low <= 20'(head_row[5:0]) * 20'(pitch);
+    base_group <= (head_chroma ? chroma_base : luma_base) + 34'(head_group);
+    product_slot <= head_slot;
+    product_index <= head_index;
   end
 
   // ADDRESS CHANNEL
@@ -115,10 +144,16 @@ module hutia_cache_fetch (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      head_valid <= 1'b0;
       product_valid <= 1'b0;
       m_axi_arvalid <= 1'b0;
     end else begin
       if (queue_pop)
+        head_valid <= 1'b1;
+      else if (head_take)
+        head_valid <= 1'b0;
+
+      if (head_take)
         product_valid <= 1'b1;
       else if (address_load)
         product_valid <= 1'b0;
@@ -152,6 +187,7 @@ module hutia_cache_fetch (
     .clk      (clk),
     .reset_n  (reset_n),
     .scan_en  (scan_en),
+    .write    (address_load),
     .push     (address_load),
     .push_data({product_slot, product_index}),
     .pop      (burst_done),
@@ -234,6 +270,7 @@ module hutia_cache_fetch (
     .clk      (clk),
     .reset_n  (reset_n),
     .scan_en  (scan_en),
+    .write    (read_valid),
     .push     (read_valid && !(read_bypass && fill_pop)),
     .push_data({read_data, owner_slot, owner_index, beat_count}),
     .pop      (fill_pop && !read_bypass),
@@ -245,6 +282,6 @@ module hutia_cache_fetch (
   assign fill_valid = fill_held != '0;
   assign fill_urgent = fill_held >= 4'(URGENT_LEVEL);
   assign fetch_quiet = !m_axi_arvalid && !address_load && outstanding == '0 && !fill_valid;
-  assign fetch_idle = fetch_quiet && queue_count == '0 && !product_valid && m_axi_rready && !read_error;
+  assign fetch_idle = fetch_quiet && queue_count == '0 && !head_valid && !product_valid && m_axi_rready && !read_error;
 
 endmodule

@@ -7,7 +7,8 @@ module hutia_cache_fifo #(
   input  logic                     reset_n,
   input  logic                     scan_en,
 
-  input  logic                     push,
+  input  logic                     write,   // load the tail entry
+  input  logic                     push,    // count the tail entry, with write
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
   output logic [WIDTH-1:0]         head,
@@ -38,6 +39,9 @@ module hutia_cache_fifo #(
   end
 
   // ENTRIES
+  // The tail entry is free, so a caller may load it in any cycle and decide
+  // later in the cycle whether it counts. That keeps a late push decision off
+  // the entry's clock gate enable.
   logic [WIDTH-1:0] entry [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : slot
@@ -46,7 +50,7 @@ module hutia_cache_fifo #(
 
     hutia_clock_gate gate (
       .clk        (clk),
-      .enable     ((push && write_pointer == POINTER_BITS'(e)) || !reset_n),
+      .enable     ((write && write_pointer == POINTER_BITS'(e)) || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
