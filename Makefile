@@ -34,7 +34,7 @@ unit: unit-coord unit-front unit-cache unit-top
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function=$$!; \
-	NUM_CORES=$(NUM_CORES) scripts/ci_flow.sh; flow=$$?; \
+	NUM_CORES=$(NUM_CORES) scripts/ci_flow.sh $(STAMPS)/place-$(PLACE_KEY); flow=$$?; \
 	wait $$function; status=$$?; \
 	cat build/ci_function.log; \
 	test $$flow -eq 0 && test $$status -eq 0
