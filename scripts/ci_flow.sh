@@ -8,7 +8,8 @@ placed=build/flow/results/asap7/hutia_eis/base/3_3_place_gp.odb
 
 # Flow through global placement
 # CI reads none of the flow's metric reports, so the stages skip them. The
-# databases stay the same bit for bit, and placement takes about a minute less.
+# databases stay the same bit for bit, and floorplan and placement take about
+# 2.5 minutes less.
 make "$place_stage" NUM_CORES="$cores" SKIP_REPORT_METRICS=1
 
 # Checks on the placed database

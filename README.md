@@ -45,7 +45,22 @@ The project needs the `signoff` command, which is the sign-off of this block: on
 
     make ci
 
-CI (`.ci/run`) calls it on a clean checkout. A clean-checkout run with an empty HOME took 49 minutes on this machine at commit f84527f, alone, and 33 minutes at 8a6f572 and 41 at 00e0d7e, at the lowest priority beside the flow's final stages and a sign-off run: more than the 20 minutes aimed at, mostly global placement and the mutants. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database.
+CI (`.ci/run`) calls it on a clean checkout with an empty HOME. It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its failing inputs, and `signoff run --early` on the placed database. The function checks run beside the flow. Once placement ends, the early run and the floorplan check's failing inputs run beside the placement gate. The gate's own failing inputs follow the gate instead, because both write the same `check_setup` report.
+
+CI places with the flow's settings, but runs synthesis, floorplan and placement with `SKIP_REPORT_METRICS=1`, so these stages write no metric reports. Every database of these stages is the same as without the setting (`3_3_place_gp.odb` has sha1 6a1d6fd in both runs below). Timing-driven placement must stay on, because `flow/scan_stitch.tcl` expects the buffers that it removes to be gone, and routability-driven placement costs only about 30 s of the stage, so CI keeps it as well.
+
+A clean-checkout run took 17.4 minutes at commit 6733846 and 11.7 minutes at commit 11f682e, both beside other runs (load average about 9 on 15 cores, CI included). Earlier runs took 49 minutes at f84527f, alone, and 33 and 41 minutes at 8a6f572 and 00e0d7e at the lowest priority beside the flow's final stages and a sign-off run. The flow is the long pole:
+
+| step | 6733846 | 11f682e |
+|---|---|---|
+| synthesis | 3.6 min | 3.2 min |
+| floorplan | 2.1 min | 0.9 min |
+| global placement | 6.7 min | 5.0 min |
+| checks on the placed database | 5.0 min | 2.6 min |
+| function checks, beside the flow | 5.4 min | 4.8 min |
+| whole run | 17.4 min | 11.7 min |
+
+Synthesis is the same in both, and its difference is the load. The early run alone takes 2.6 to 2.9 minutes, mostly the shift mode's constraint audit at SS.
 
 Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` puts a buffer in front of every endpoint within 5 ps of a hold miss at SS or FF and routes only the new nets, by one pass of the router's incremental mode and then its repair passes at violations, and stops if a violation is left. `flow/eco.tcl` then swaps cells of the violating setup paths to their SLVT twins and stops if any cell outline or wire changed. Clock skew is not repaired there.
 
