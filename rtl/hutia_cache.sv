@@ -297,7 +297,6 @@ module hutia_cache
 
   for (genvar s = 0; s < 16; s++) begin : slot
     logic        tag_clk;
-    logic        row_clk;
     logic        retag_here;
     logic        request_here;
     logic        fill_here;
@@ -334,14 +333,10 @@ module hutia_cache
       end
     end
 
-    hutia_clock_gate row_gate (
-      .clk        (cache_clk),
-      .enable     (retag_here || request_here || fill_here || clear_tables || !reset_n),
-      .test_enable(scan_en),
-      .gated_clk  (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
+    // The row states stay on the unit clock. A request is decided late in
+    // the cycle, after the miss arbitration, and a gate in front of them
+    // would have to decide it before its early clock pin.
+    always_ff @(posedge cache_clk) begin
       if (!reset_n || clear_tables || retag_here) begin
         requested <= '0;
         filled <= '0;
