@@ -100,8 +100,13 @@ outstanding on AXI and waiting in the fill buffer.
 Each beat holds one row of one block, which is two bank words of six samples
 in the two banks of the row's parity pair. The fill scheduler writes each word
 on its own, in a cycle when no gather in the six-cycle tracking window
-(stages 1 to 6 below) uses that bank. ``m_axi_rready`` is low while the fill
-buffer has no room for a beat.
+(stages 1 to 6 below) uses that bank. In each cycle it writes at most one word
+to an even bank and one to an odd bank, each time the oldest buffered word
+whose bank is free, so a word held by a gather does not hold back the words of
+other rows behind it. Beats still leave the buffer in arrival order, and a row
+turns VALID when its last beat leaves, which is never before all eight of its
+words are written. ``m_axi_rready`` is low while the fill buffer has no room
+for a beat.
 
 Gathers have priority over fill words. Once the fill buffer has less than one
 burst (eight words) of free space, a gather whose footprint uses the bank of
@@ -247,7 +252,9 @@ What the models leave out:
 - Sizes are cut down as in the table. A window of 3 rows moved in steps of 1
   stands for a window of 16 rows moved in steps of 4.
 - Fill order is built into both models as one queue, so order is checked only
-  through the request and count invariants above.
+  through the request and count invariants above. The pipeline model writes
+  only the oldest buffered word, so the words that the design writes ahead of
+  it are checked by the unit testbench, not by the models.
 - The progress check is Rumur liveness, which asks only that completion stays
   reachable. It does not prove that every schedule completes, so a fill
   starved forever by gathers is not covered. The nearly-full rule is modelled

@@ -283,15 +283,18 @@ module hutia_cache
   assign prefetch_request_taken = prefetch_request_valid && !gather_request_valid && !ahead_valid && (request_ready || !request_allowed);
 
   // TABLE UPDATES
-  logic       fill_pop;
-  logic       fill_valid;
-  logic [119:0] fill_data;
-  logic [3:0] fill_slot;
-  logic [3:0] fill_index;
-  logic [1:0] fill_block;
-  logic       fill_urgent;
-  logic [7:0] fill_banks;
-  logic       fill_done;
+  logic             fill_pop;
+  logic [3:0]       fill_slot;
+  logic [3:0]       fill_index;
+  logic [1:0]       fill_block;
+  logic             fill_urgent;
+  logic [7:0]       fill_banks;
+  logic             fill_done;
+  logic [1:0]       word_write;
+  logic [1:0][1:0]  word_row;
+  logic [1:0][7:0]  word_address;
+  logic [1:0][59:0] word_data;
+  logic [7:0]       bank_busy;
 
   assign fill_done = fill_pop && fill_block == 2'd3;
 
@@ -1149,13 +1152,17 @@ module hutia_cache
     .m_axi_rlast   (m_axi_rlast),
     .m_axi_rvalid  (m_axi_rvalid),
     .m_axi_rready  (m_axi_rready),
-    .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
+    .bank_busy     (bank_busy),
+    .word_write    (word_write),
+    .word_row      (word_row),
+    .word_address  (word_address),
+    .word_data     (word_data),
+    .fill_pop      (fill_pop),
     .fill_slot     (fill_slot),
     .fill_index    (fill_index),
     .fill_block    (fill_block),
+    .fill_banks    (fill_banks),
     .fill_urgent   (fill_urgent),
-    .fill_pop      (fill_pop),
     .read_error    (read_error),
     .fetch_quiet   (fetch_quiet),
     .fetch_idle    (fetch_idle)
@@ -1188,13 +1195,11 @@ module hutia_cache
     .issue_position (issue_position),
     .issue_fx       (held_fx),
     .issue_fy       (held_fy),
-    .fill_valid     (fill_valid),
-    .fill_data      (fill_data),
-    .fill_slot      (fill_slot),
-    .fill_index     (fill_index),
-    .fill_block     (fill_block),
-    .fill_pop       (fill_pop),
-    .fill_banks     (fill_banks),
+    .word_write     (word_write),
+    .word_row       (word_row),
+    .word_address   (word_address),
+    .word_data      (word_data),
+    .bank_busy      (bank_busy),
     .tap_valid      (tap_valid),
     .tap_cb         (tap_cb),
     .tap_cr         (tap_cr),

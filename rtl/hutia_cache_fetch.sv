@@ -29,13 +29,18 @@ module hutia_cache_fetch (
   input  logic         m_axi_rvalid,
   output logic         m_axi_rready,
 
-  output logic         fill_valid,
-  output logic [119:0] fill_data,
+  input  logic [7:0]   bank_busy,             // banks a gather addresses this cycle
+  output logic [1:0]       word_write,
+  output logic [1:0][1:0]  word_row,
+  output logic [1:0][7:0]  word_address,
+  output logic [1:0][59:0] word_data,
+
+  output logic         fill_pop,
   output logic [3:0]   fill_slot,
   output logic [3:0]   fill_index,
   output logic [1:0]   fill_block,
+  output logic [7:0]   fill_banks,            // banks the head beat still needs
   output logic         fill_urgent,
-  input  logic         fill_pop,
 
   output logic         read_error,
   output logic         fetch_quiet,
@@ -193,6 +198,7 @@ module hutia_cache_fetch (
   logic [3:0] fill_count;
   logic [3:0] fill_held;
   logic [3:0] fill_kept;
+  logic       fill_valid;
 
   assign beat_taken = m_axi_rvalid && m_axi_rready;
   assign burst_done = read_valid && read_last;
@@ -219,29 +225,126 @@ module hutia_cache_fetch (
   end
 
   // FILL BUFFER
-  // The beat in the input register is the head while the buffer is empty,
-  // so the input register adds no cycle to a fill. It is held in the buffer
-  // unless both its words are written in that cycle.
-  logic         read_bypass;
-  logic [129:0] buffer_head;
+  // Entries leave in arrival order, so a row still completes with its last
+  // beat, but their words may be written earlier, in any order.
+  logic [2:0]                 buffer_write_pointer;
+  logic [2:0]                 buffer_read_pointer;
+  logic [FILL_DEPTH-1:0]      entry_valid;
+  logic [FILL_DEPTH-1:0][1:0] entry_written;
+  logic [119:0]               entry_data [FILL_DEPTH];
+  logic [9:0]                 entry_owner [FILL_DEPTH];
+  logic                       buffer_push;
+  logic                       buffer_pop;
 
-  assign read_bypass = fill_count == '0;
+  for (genvar e = 0; e < FILL_DEPTH; e++) begin : entry
+    logic         entry_clk;
+    logic [119:0] data;
+    logic [9:0]   owner;
 
-  hutia_cache_fifo #(
-    .WIDTH(130),
-    .DEPTH(FILL_DEPTH)
-  ) fill_buffer (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .scan_en  (scan_en),
-    .push     (read_valid && !(read_bypass && fill_pop)),
-    .push_data({read_data, owner_slot, owner_index, beat_count}),
-    .pop      (fill_pop && !read_bypass),
-    .head     (buffer_head),
-    .count    (fill_count)
-  );
+    hutia_clock_gate gate (
+      .clk        (clk),
+      .enable     ((buffer_push && buffer_write_pointer == 3'(e)) || !reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
 
-  assign {fill_data, fill_slot, fill_index, fill_block} = read_bypass ? {read_data, owner_slot, owner_index, beat_count} : buffer_head;
+    always_ff @(posedge entry_clk) begin
+      data <= read_data;
+      owner <= {owner_slot, owner_index, beat_count};
+    end
+
+    assign entry_data[e] = data;
+    assign entry_owner[e] = owner;
+  end
+
+  // WORD PICK
+  // Each bank parity writes its oldest unwritten word whose bank no gather
+  // addresses, so a head held by a gather no longer blocks the words behind
+  // it. The beat in the input register comes last, after every entry.
+  logic [FILL_DEPTH-1:0]      older;
+  logic [1:0][FILL_DEPTH-1:0] picked;
+  logic [1:0]                 read_picked;
+
+  assign older = ~((FILL_DEPTH'(1) << buffer_read_pointer) - 1'b1);
+
+  for (genvar p = 0; p < 2; p++) begin : parity
+    logic [FILL_DEPTH-1:0] ready;
+    logic [FILL_DEPTH-1:0] ready_older;
+    logic [FILL_DEPTH-1:0] pick;
+    logic [59:0]           data;
+    logic [9:0]            owner;
+
+    for (genvar e = 0; e < FILL_DEPTH; e++) begin : candidate
+      assign ready[e] = entry_valid[e] && !entry_written[e][p] && !bank_busy[{entry_owner[e][3:2], 1'(p)}];
+    end
+
+    assign ready_older = ready & older;
+    assign pick = ready_older != '0 ? ready_older & ~(ready_older - 1'b1) : ready & ~(ready - 1'b1);
+    assign read_picked[p] = ready == '0 && read_valid && !bank_busy[{owner_index[1:0], 1'(p)}];
+
+    always_comb begin
+      data = read_picked[p] ? read_data[60 * p +: 60] : '0;
+      owner = read_picked[p] ? {owner_slot, owner_index, beat_count} : '0;
+      for (int e = 0; e < FILL_DEPTH; e++) begin
+        if (pick[e]) begin
+          data = data | entry_data[e][60 * p +: 60];
+          owner = owner | entry_owner[e];
+        end
+      end
+    end
+
+    assign word_write[p] = ready != '0 || read_picked[p];
+    assign word_row[p] = owner[3:2];
+    assign word_address[p] = {owner[9:6], owner[1:0], owner[5:4]};
+    assign word_data[p] = data;
+    assign picked[p] = pick;
+  end
+
+  // HEAD
+  // The head is the oldest beat, so each of its unwritten words is picked
+  // whenever its bank is free. The input register is the head while the
+  // buffer is empty and enters the buffer unless both its words are written
+  // in that cycle.
+  logic       head_valid;
+  logic [9:0] head_owner;
+  logic [1:0] head_stored;
+  logic [1:0] head_free;
+
+  assign head_valid = entry_valid[buffer_read_pointer];
+  assign head_owner = head_valid ? entry_owner[buffer_read_pointer] : {owner_slot, owner_index, beat_count};
+  assign head_stored = head_valid ? entry_written[buffer_read_pointer] : '0;
+  assign head_free = ~{bank_busy[{head_owner[3:2], 1'b1}], bank_busy[{head_owner[3:2], 1'b0}]};
+
+  assign fill_pop = (head_valid || read_valid) && (head_stored | head_free) == 2'b11;
+  assign buffer_pop = fill_pop && head_valid;
+  assign buffer_push = read_valid && !(fill_pop && !head_valid);
+  assign {fill_slot, fill_index, fill_block} = head_owner;
+  assign fill_banks = (head_valid || read_valid) ? 8'(~head_stored) << {head_owner[3:2], 1'b0} : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_write_pointer <= '0;
+      buffer_read_pointer <= '0;
+      fill_count <= '0;
+      entry_valid <= '0;
+      entry_written <= '0;
+    end else begin
+      if (buffer_push)
+        buffer_write_pointer <= buffer_write_pointer + 1'b1;
+      if (buffer_pop)
+        buffer_read_pointer <= buffer_read_pointer + 1'b1;
+      fill_count <= fill_count + 4'(buffer_push) - 4'(buffer_pop);
+      for (int e = 0; e < FILL_DEPTH; e++)
+        entry_written[e] <= entry_written[e] | {picked[1][e], picked[0][e]};
+      if (buffer_pop)
+        entry_valid[buffer_read_pointer] <= 1'b0;
+      if (buffer_push) begin
+        entry_valid[buffer_write_pointer] <= 1'b1;
+        entry_written[buffer_write_pointer] <= read_picked;
+      end
+    end
+  end
+
   assign fill_valid = fill_held != '0;
   assign fill_urgent = fill_held >= 4'(URGENT_LEVEL);
   assign fetch_quiet = !m_axi_arvalid && !address_load && outstanding == '0 && !fill_valid;

@@ -18,13 +18,11 @@ module hutia_cache_gather #(
   input  logic [LANES-1:0][4:0]           issue_fx,
   input  logic [LANES-1:0][4:0]           issue_fy,
 
-  input  logic                            fill_valid,
-  input  logic [119:0]                    fill_data,
-  input  logic [3:0]                      fill_slot,
-  input  logic [3:0]                      fill_index,
-  input  logic [1:0]                      fill_block,
-  output logic                            fill_pop,
-  output logic [7:0]                      fill_banks,        // banks the head beat still needs
+  input  logic [1:0]                      word_write,        // one fill word per bank parity
+  input  logic [1:0][1:0]                 word_row,
+  input  logic [1:0][7:0]                 word_address,
+  input  logic [1:0][59:0]                word_data,
+  output logic [7:0]                      bank_busy,
 
   output logic                            tap_valid,
   output logic [LANES-1:0][3:0][9:0]      tap_cb,
@@ -69,15 +67,12 @@ module hutia_cache_gather #(
   end
 
   // STAGE 2: BANK ADDRESS
-  // The two words of a fill beat are written separately, each in a cycle
-  // when the gather of this stage leaves its bank free. Gathers are never
-  // delayed here, so fill urgency is applied at issue instead.
+  // Fill words go only to banks that the gather of this stage leaves free,
+  // and the fetch side picks them from that set. Gathers are never delayed
+  // here, so fill urgency is applied at issue instead.
   logic [7:0]      gather_use;
   logic [7:0][7:0] gather_address;
-  logic [1:0]      word_written;
-  logic [1:0]      word_write;
   logic [7:0]      fill_write;
-  logic [7:0]      fill_address;
 
   for (genvar b = 0; b < 8; b++) begin : bank_use
     logic [LANES*4-1:0]      hit;
@@ -101,17 +96,10 @@ module hutia_cache_gather #(
     assign gather_address[b] = address;
   end
 
-  assign fill_banks = fill_valid ? 8'({~word_written[1], ~word_written[0]}) << {fill_index[1:0], 1'b0} : '0;
-  assign fill_write = fill_banks & ~gather_use;
-  assign word_write = 2'(fill_write >> {fill_index[1:0], 1'b0});
-  assign fill_address = {fill_slot, fill_block, fill_index[3:2]};
-  assign fill_pop = fill_valid && (word_written | word_write) == 2'b11;
+  assign bank_busy = gather_use;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || fill_pop)
-      word_written <= '0;
-    else
-      word_written <= word_written | word_write;
+  for (genvar b = 0; b < 8; b++) begin : fill_bank
+    assign fill_write[b] = word_write[b % 2] && word_row[b % 2] == 2'(b / 2);
   end
 
   logic [7:0]       bank_enable;
@@ -139,7 +127,7 @@ module hutia_cache_gather #(
 
   always_ff @(posedge address_clk) begin
     for (int b = 0; b < 8; b++)
-      bank_address[b] <= gather_use[b] ? gather_address[b] : fill_address;
+      bank_address[b] <= gather_use[b] ? gather_address[b] : word_address[b % 2];
   end
 
   for (genvar p = 0; p < 2; p++) begin : fill_word
@@ -154,7 +142,7 @@ module hutia_cache_gather #(
     );
 
     always_ff @(posedge word_clk)
-      value <= fill_data[60 * p +: 60];
+      value <= word_data[p];
 
     assign bank_word[p] = value;
   end

@@ -381,6 +381,48 @@ module hutia_cache_tb;
     end
   end
 
+  // FILL WORD CHECKS
+  // Fill words may be written out of arrival order, so each word of a row is
+  // tracked: it goes to a requested row and a bank the gather leaves free,
+  // it is written once, and the row turns valid only with all eight in.
+  logic [15:0][15:0][7:0] words_in;     // slot, window row, block and parity
+
+  always @(negedge clk) begin
+    if (!reset_n) begin
+      words_in = '0;
+    end else begin
+      if ((dut.gather.fill_write & dut.gather.gather_use) != '0)
+        fail("fill word and gather in one bank");
+      for (int b = 0; b < 8; b++) begin
+        if (dut.gather.fill_write[b]) begin
+          logic [7:0] address;
+          logic [3:0] slot;
+          logic [3:0] row;
+          logic [2:0] word;
+          logic [15:0] requested;
+          logic [15:0] filled;
+          address = dut.word_address[b % 2];
+          slot = address[7:4];
+          row = {address[1:0], 2'(b / 2)};
+          word = {address[3:2], 1'(b % 2)};
+          requested = dut.row_requested[slot];
+          filled = dut.row_filled[slot];
+          if (!requested[row] || filled[row])
+            fail($sformatf("fill word for slot %0d row %0d, which is not waiting for it", slot, row));
+          if (words_in[slot][row][word])
+            fail($sformatf("fill word %0d of slot %0d row %0d written twice", word, slot, row));
+          words_in[slot][row][word] = 1'b1;
+        end
+      end
+      if (dut.fill_done) begin
+        if (words_in[dut.fill_slot][dut.fill_index] != 8'hFF)
+          fail($sformatf("slot %0d row %0d valid with words %b written", dut.fill_slot, dut.fill_index,
+                         words_in[dut.fill_slot][dut.fill_index]));
+        words_in[dut.fill_slot][dut.fill_index] = '0;
+      end
+    end
+  end
+
   // AXI READ SLAVE
   // In order, one burst at a time on R, each burst due a fixed latency after
   // its address.
