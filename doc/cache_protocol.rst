@@ -108,10 +108,11 @@ turns VALID when its last beat leaves, which is never before all eight of its
 words are written. ``m_axi_rready`` is low while the fill buffer has no room
 for a beat.
 
-Gathers have priority over fill words. Once the fill buffer has less than one
-burst (eight words) of free space, a gather whose footprint uses the bank of
-the oldest buffered word is held for that cycle, so the window drains of that
-bank within six cycles and the word is written.
+Gathers have priority over fill words. Once the fill buffer is full, which is
+when ``m_axi_rready`` drops, a gather whose footprint uses the bank of the
+oldest buffered word is held for that cycle, so the window drains of that bank
+within six cycles and the word is written. The buffer holds eight beats, and
+the beat in the read data input register counts as one of them.
 
 Gathers
 -------

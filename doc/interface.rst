@@ -332,7 +332,7 @@ A sample is taken in a cycle where ``gyro_valid`` and ``gyro_ready`` are both 1.
 AXI4 read master
 ----------------
 
-Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_arvalid`` is 0 for at least one cycle after each accepted address, so an address is presented at most every other cycle. ``m_axi_rready`` is 1 whenever the fill buffer has room for a whole burst, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. An address outside the two planes is never issued.
+Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_arvalid`` is 0 for at least one cycle after each accepted address, so an address is presented at most every other cycle. ``m_axi_rready`` is 1 whenever the fill buffer has room for another beat, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. An address outside the two planes is never issued.
 
 AXI4-Stream master
 ------------------
@@ -367,5 +367,5 @@ Where requests meet
 - APB writes and the core copy: the held copy is loaded in the ``pclk`` cycle of the START or LOAD write, so writes after it do not reach the core until the next request.
 - START or LOAD while pending: dropped with ``apb_pslverr`` = 1.
 - A gyro sample and a row pose both need the pose unit's multiplier. A row pose that is ready to start is served first, and the sample waits with ``gyro_ready`` = 0.
-- Fill writes and gathers on one bank: gathers take the bank, and fill words wait, until the fill buffer is nearly full. Either order gives the same output because a gather never reads a row that is not yet valid.
+- Fill writes and gathers on one bank: gathers take the bank, and fill words of that bank wait, until the fill buffer is full. Either order gives the same output because a gather never reads a row that is not yet valid.
 - Two lanes whose footprints need different windows of one column group are gathered one at a time, lowest lane first. The order of misses, fills and replays is free and never changes the output.

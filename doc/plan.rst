@@ -242,7 +242,7 @@ Throughput budget
 
 4K 4:2:0 at 120 frames/s is 1.2442 pixels per core cycle (luma samples plus CbCr pairs). Two lanes give 2.0 at best. We budget 3% for row starts, 15% for fill-write conflicts and 5% for misses, which leaves about 1.55. The ``4k120`` testbench run works flat out on 3840-wide rows with a 150-cycle read latency and prints ``FIGURE px_per_kcycle N`` (output pixels per 1000 cycles from the first AR to the last beat). The goal is at least 1245.
 
-Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. The ``rotation`` run measures 1228 output pixels per 1000 cycles on its 6-degree 4K frame at 0.66 beats a pixel. The read data channel is then transferring or held by a full fill buffer in over 99% of the frame's cycles, so the gap to 1245 is set by fill writes waiting behind gathers, not by the requests, and finer pieces (every second pixel, 1232) gain little. We specify full rate up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
+Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. The ``rotation`` run measures 1330 output pixels per 1000 cycles on its 6-degree 4K frame at 0.66 beats a pixel. The read data channel transfers a beat in 88% of the frame's cycles and is held by a full fill buffer in most of the rest, so the rate there is set by how fast fill words find banks that the gathers leave free. For that reason each bank parity writes its oldest buffered word whose bank is free, not only the oldest beat's words, and ``m_axi_rready`` stays 1 while the buffer has room for one more beat, not a whole burst. Together these took the ``rotation`` run from 1228 to 1330 and the ``4k120`` run from 1791 to 1895. We specify full rate up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
 
 Clocks, resets and modes
 ------------------------

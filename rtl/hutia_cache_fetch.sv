@@ -49,7 +49,6 @@ module hutia_cache_fetch (
 
   localparam int MAX_OUTSTANDING = 48;
   localparam int FILL_DEPTH = 8;
-  localparam int URGENT_LEVEL = 5;       // less than a burst of room
 
   assign m_axi_arlen = 8'd3;
   assign m_axi_arcache = 4'b0011;
@@ -205,8 +204,9 @@ module hutia_cache_fetch (
   assign fill_held = fill_count + 4'(read_valid);
   assign fill_kept = fill_held - 4'(fill_pop);
 
-  // rready only with room for a whole burst. The beat on the port only
-  // selects between the two results, so no logic follows m_axi_rvalid.
+  // rready while the beats held next cycle leave an entry free for one more.
+  // The beat on the port only selects between the two results, so no logic
+  // follows m_axi_rvalid.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
@@ -219,7 +219,7 @@ module hutia_cache_fetch (
         beat_count <= '0;
       else if (read_valid)
         beat_count <= beat_count + 1'b1;
-      m_axi_rready <= beat_taken ? fill_kept < 4'(FILL_DEPTH - 4) : fill_kept <= 4'(FILL_DEPTH - 4);
+      m_axi_rready <= beat_taken ? fill_kept < 4'(FILL_DEPTH - 1) : fill_kept < 4'(FILL_DEPTH);
       read_error <= read_valid && read_response != 2'b00;
     end
   end
@@ -346,7 +346,9 @@ module hutia_cache_fetch (
   end
 
   assign fill_valid = fill_held != '0;
-  assign fill_urgent = fill_held >= 4'(URGENT_LEVEL);
+  // Urgent only once full, where rready drops. Holding gathers any earlier
+  // cost more gather cycles than it gained on the read port.
+  assign fill_urgent = fill_held >= 4'(FILL_DEPTH);
   assign fetch_quiet = !m_axi_arvalid && !address_load && outstanding == '0 && !fill_valid;
   assign fetch_idle = fetch_quiet && queue_count == '0 && !product_valid && m_axi_rready && !read_error;
 

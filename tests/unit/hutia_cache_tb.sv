@@ -384,7 +384,8 @@ module hutia_cache_tb;
   // FILL WORD CHECKS
   // Fill words may be written out of arrival order, so each word of a row is
   // tracked: it goes to a requested row and a bank the gather leaves free,
-  // it is written once, and the row turns valid only with all eight in.
+  // it is written once, and the row turns valid only with all eight in. The
+  // buffer fills to its last entry, which a beat must never overwrite.
   logic [15:0][15:0][7:0] words_in;     // slot, window row, block and parity
 
   always @(negedge clk) begin
@@ -393,6 +394,9 @@ module hutia_cache_tb;
     end else begin
       if ((dut.gather.fill_write & dut.gather.gather_use) != '0)
         fail("fill word and gather in one bank");
+      if (dut.fetch.buffer_push && dut.fetch.entry_valid[dut.fetch.buffer_write_pointer]
+          && !(dut.fetch.buffer_pop && dut.fetch.buffer_write_pointer == dut.fetch.buffer_read_pointer))
+        fail("fill buffer entry overwritten");
       for (int b = 0; b < 8; b++) begin
         if (dut.gather.fill_write[b]) begin
           logic [7:0] address;
