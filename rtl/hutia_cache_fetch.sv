@@ -264,6 +264,7 @@ module hutia_cache_fetch (
   logic [FILL_DEPTH-1:0]      older;
   logic [1:0][FILL_DEPTH-1:0] picked;
   logic [1:0]                 read_picked;
+  logic [1:0][9:0]            word_owner;
 
   assign older = ~((FILL_DEPTH'(1) << buffer_read_pointer) - 1'b1);
 
@@ -271,8 +272,7 @@ module hutia_cache_fetch (
     logic [FILL_DEPTH-1:0] ready;
     logic [FILL_DEPTH-1:0] ready_older;
     logic [FILL_DEPTH-1:0] pick;
-    logic [59:0]           data;
-    logic [9:0]            owner;
+    logic [2:0]            pick_index;
 
     for (genvar e = 0; e < FILL_DEPTH; e++) begin : candidate
       assign ready[e] = entry_valid[e] && !entry_written[e][p] && !bank_busy[{entry_owner[e][3:2], 1'(p)}];
@@ -283,20 +283,17 @@ module hutia_cache_fetch (
     assign read_picked[p] = ready == '0 && read_valid && !bank_busy[{owner_index[1:0], 1'(p)}];
 
     always_comb begin
-      data = read_picked[p] ? read_data[60 * p +: 60] : '0;
-      owner = read_picked[p] ? {owner_slot, owner_index, beat_count} : '0;
-      for (int e = 0; e < FILL_DEPTH; e++) begin
-        if (pick[e]) begin
-          data = data | entry_data[e][60 * p +: 60];
-          owner = owner | entry_owner[e];
-        end
-      end
+      pick_index = '0;
+      for (int e = 0; e < FILL_DEPTH; e++)
+        if (pick[e])
+          pick_index = pick_index | 3'(e);
     end
 
+    assign word_owner[p] = read_picked[p] ? {owner_slot, owner_index, beat_count} : entry_owner[pick_index];
+    assign word_data[p] = read_picked[p] ? read_data[60 * p +: 60] : entry_data[pick_index][60 * p +: 60];
     assign word_write[p] = ready != '0 || read_picked[p];
-    assign word_row[p] = owner[3:2];
-    assign word_address[p] = {owner[9:6], owner[1:0], owner[5:4]};
-    assign word_data[p] = data;
+    assign word_row[p] = word_owner[p][3:2];
+    assign word_address[p] = {word_owner[p][9:6], word_owner[p][1:0], word_owner[p][5:4]};
     assign picked[p] = pick;
   end
 
