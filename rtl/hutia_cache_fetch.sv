@@ -29,13 +29,18 @@ module hutia_cache_fetch (
   input  logic         m_axi_rvalid,
   output logic         m_axi_rready,
 
-  output logic         fill_valid,
-  output logic [119:0] fill_data,
+  input  logic [7:0]   bank_busy,             // banks a gather addresses this cycle
+  output logic [1:0]       word_write,
+  output logic [1:0][1:0]  word_row,
+  output logic [1:0][7:0]  word_address,
+  output logic [1:0][59:0] word_data,
+
+  output logic         fill_pop,
   output logic [3:0]   fill_slot,
   output logic [3:0]   fill_index,
   output logic [1:0]   fill_block,
+  output logic [7:0]   fill_banks,            // banks the head beat still needs
   output logic         fill_urgent,
-  input  logic         fill_pop,
 
   output logic         read_error,
   output logic         fetch_quiet,
@@ -44,7 +49,6 @@ module hutia_cache_fetch (
 
   localparam int MAX_OUTSTANDING = 48;
   localparam int FILL_DEPTH = 8;
-  localparam int URGENT_LEVEL = 5;       // less than a burst of room
 
   assign m_axi_arlen = 8'd3;
   assign m_axi_arcache = 4'b0011;
@@ -79,14 +83,14 @@ module hutia_cache_fetch (
   // QUEUE HEAD
   // The head of the queue is registered, so that the address products start
   // from a register and not from the queue's read select.
-  logic        head_valid;
-  logic        head_take;
-  logic        head_clk;
-  logic        head_chroma;
-  logic [7:0]  head_group;
-  logic [11:0] head_row;
-  logic [3:0]  head_slot;
-  logic [3:0]  head_index;
+  logic        queued_valid;
+  logic        queued_take;
+  logic        queued_clk;
+  logic        queued_chroma;
+  logic [7:0]  queued_group;
+  logic [11:0] queued_row;
+  logic [3:0]  queued_slot;
+  logic [3:0]  queued_index;
 
   // ADDRESS PRODUCTS
   // The row times pitch product is split in two 6-bit halves so that each
@@ -100,37 +104,37 @@ module hutia_cache_fetch (
   logic [3:0]  product_slot;
   logic [3:0]  product_index;
 
-  assign head_take = head_valid && (!product_valid || address_load);
-  assign queue_pop = queue_count != '0 && (!head_valid || head_take);
+  assign queued_take = queued_valid && (!product_valid || address_load);
+  assign queue_pop = queue_count != '0 && (!queued_valid || queued_take);
 
-  hutia_clock_gate head_gate (
+  hutia_clock_gate queued_gate (
     .clk        (clk),
     .enable     (queue_pop || !reset_n),
     .test_enable(scan_en),
-    .gated_clk  (head_clk)
+    .gated_clk  (queued_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_chroma <= queue_chroma;
-    head_group <= queue_group;
-    head_row <= queue_row;
-    head_slot <= queue_slot;
-    head_index <= queue_index;
+  always_ff @(posedge queued_clk) begin
+    queued_chroma <= queue_chroma;
+    queued_group <= queue_group;
+    queued_row <= queue_row;
+    queued_slot <= queue_slot;
+    queued_index <= queue_index;
   end
 
   hutia_clock_gate product_gate (
     .clk        (clk),
-    .enable     (head_take || !reset_n),
+    .enable     (queued_take || !reset_n),
     .test_enable(scan_en),
     .gated_clk  (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_high <= 20'(head_row[11:6]) * 20'(pitch);
-    product_low <= 20'(head_row[5:0]) * 20'(pitch);
-    base_group <= (head_chroma ? chroma_base : luma_base) + 34'(head_group);
-    product_slot <= head_slot;
-    product_index <= head_index;
+    product_high <= 20'(queued_row[11:6]) * 20'(pitch);
+    product_low <= 20'(queued_row[5:0]) * 20'(pitch);
+    base_group <= (queued_chroma ? chroma_base : luma_base) + 34'(queued_group);
+    product_slot <= queued_slot;
+    product_index <= queued_index;
   end
 
   // ADDRESS CHANNEL
@@ -144,16 +148,16 @@ module hutia_cache_fetch (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid <= 1'b0;
+      queued_valid <= 1'b0;
       product_valid <= 1'b0;
       m_axi_arvalid <= 1'b0;
     end else begin
       if (queue_pop)
-        head_valid <= 1'b1;
-      else if (head_take)
-        head_valid <= 1'b0;
+        queued_valid <= 1'b1;
+      else if (queued_take)
+        queued_valid <= 1'b0;
 
-      if (head_take)
+      if (queued_take)
         product_valid <= 1'b1;
       else if (address_load)
         product_valid <= 1'b0;
@@ -229,14 +233,16 @@ module hutia_cache_fetch (
   logic [3:0] fill_count;
   logic [3:0] fill_held;
   logic [3:0] fill_kept;
+  logic       fill_valid;
 
   assign beat_taken = m_axi_rvalid && m_axi_rready;
   assign burst_done = read_valid && read_last;
   assign fill_held = fill_count + 4'(read_valid);
   assign fill_kept = fill_held - 4'(fill_pop);
 
-  // rready only with room for a whole burst. The beat on the port only
-  // selects between the two results, so no logic follows m_axi_rvalid.
+  // rready while the beats held next cycle leave an entry free for one more.
+  // The beat on the port only selects between the two results, so no logic
+  // follows m_axi_rvalid.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
@@ -249,39 +255,137 @@ module hutia_cache_fetch (
         beat_count <= '0;
       else if (read_valid)
         beat_count <= beat_count + 1'b1;
-      m_axi_rready <= beat_taken ? fill_kept < 4'(FILL_DEPTH - 4) : fill_kept <= 4'(FILL_DEPTH - 4);
+      m_axi_rready <= beat_taken ? fill_kept < 4'(FILL_DEPTH - 1) : fill_kept < 4'(FILL_DEPTH);
       read_error <= read_valid && read_response != 2'b00;
     end
   end
 
   // FILL BUFFER
-  // The beat in the input register is the head while the buffer is empty,
-  // so the input register adds no cycle to a fill. It is held in the buffer
-  // unless both its words are written in that cycle.
-  logic         read_bypass;
-  logic [129:0] buffer_head;
+  // Entries leave in arrival order, so a row still completes with its last
+  // beat, but their words may be written earlier, in any order.
+  logic [2:0]                 buffer_write_pointer;
+  logic [2:0]                 buffer_read_pointer;
+  logic [FILL_DEPTH-1:0]      entry_valid;
+  logic [FILL_DEPTH-1:0][1:0] entry_written;
+  logic [119:0]               entry_data [FILL_DEPTH];
+  logic [9:0]                 entry_owner [FILL_DEPTH];
+  logic                       buffer_push;
+  logic                       buffer_pop;
 
-  assign read_bypass = fill_count == '0;
+  // The tail entry is free, so it takes every beat from the input register
+  // and counts only when pushed. That keeps the push decision, which follows
+  // the bank arbitration, off the entry gate enables.
+  for (genvar e = 0; e < FILL_DEPTH; e++) begin : entry
+    logic         entry_clk;
+    logic [119:0] data;
+    logic [9:0]   owner;
 
-  hutia_cache_fifo #(
-    .WIDTH(130),
-    .DEPTH(FILL_DEPTH)
-  ) fill_buffer (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .scan_en  (scan_en),
-    .write    (read_valid),
-    .push     (read_valid && !(read_bypass && fill_pop)),
-    .push_data({read_data, owner_slot, owner_index, beat_count}),
-    .pop      (fill_pop && !read_bypass),
-    .head     (buffer_head),
-    .count    (fill_count)
-  );
+    hutia_clock_gate gate (
+      .clk        (clk),
+      .enable     ((read_valid && buffer_write_pointer == 3'(e)) || !reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
 
-  assign {fill_data, fill_slot, fill_index, fill_block} = read_bypass ? {read_data, owner_slot, owner_index, beat_count} : buffer_head;
+    always_ff @(posedge entry_clk) begin
+      data <= read_data;
+      owner <= {owner_slot, owner_index, beat_count};
+    end
+
+    assign entry_data[e] = data;
+    assign entry_owner[e] = owner;
+  end
+
+  // WORD PICK
+  // Each bank parity writes its oldest unwritten word whose bank no gather
+  // addresses, so a head held by a gather no longer blocks the words behind
+  // it. The beat in the input register comes last, after every entry.
+  logic [FILL_DEPTH-1:0]      older;
+  logic [1:0][FILL_DEPTH-1:0] picked;
+  logic [1:0]                 read_picked;
+  logic [1:0][9:0]            word_owner;
+
+  assign older = ~((FILL_DEPTH'(1) << buffer_read_pointer) - 1'b1);
+
+  for (genvar p = 0; p < 2; p++) begin : parity
+    logic [FILL_DEPTH-1:0] ready;
+    logic [FILL_DEPTH-1:0] ready_older;
+    logic [FILL_DEPTH-1:0] pick;
+    logic [2:0]            pick_index;
+
+    for (genvar e = 0; e < FILL_DEPTH; e++) begin : candidate
+      assign ready[e] = entry_valid[e] && !entry_written[e][p] && !bank_busy[{entry_owner[e][3:2], 1'(p)}];
+    end
+
+    assign ready_older = ready & older;
+    assign pick = ready_older != '0 ? ready_older & ~(ready_older - 1'b1) : ready & ~(ready - 1'b1);
+    assign read_picked[p] = ready == '0 && read_valid && !bank_busy[{owner_index[1:0], 1'(p)}];
+
+    always_comb begin
+      pick_index = '0;
+      for (int e = 0; e < FILL_DEPTH; e++)
+        if (pick[e])
+          pick_index = pick_index | 3'(e);
+    end
+
+    assign word_owner[p] = read_picked[p] ? {owner_slot, owner_index, beat_count} : entry_owner[pick_index];
+    assign word_data[p] = read_picked[p] ? read_data[60 * p +: 60] : entry_data[pick_index][60 * p +: 60];
+    assign word_write[p] = ready != '0 || read_picked[p];
+    assign word_row[p] = word_owner[p][3:2];
+    assign word_address[p] = {word_owner[p][9:6], word_owner[p][1:0], word_owner[p][5:4]};
+    assign picked[p] = pick;
+  end
+
+  // HEAD
+  // The head is the oldest beat, so each of its unwritten words is picked
+  // whenever its bank is free. The input register is the head while the
+  // buffer is empty and enters the buffer unless both its words are written
+  // in that cycle.
+  logic       head_valid;
+  logic [9:0] head_owner;
+  logic [1:0] head_stored;
+  logic [1:0] head_free;
+
+  assign head_valid = entry_valid[buffer_read_pointer];
+  assign head_owner = head_valid ? entry_owner[buffer_read_pointer] : {owner_slot, owner_index, beat_count};
+  assign head_stored = head_valid ? entry_written[buffer_read_pointer] : '0;
+  assign head_free = ~{bank_busy[{head_owner[3:2], 1'b1}], bank_busy[{head_owner[3:2], 1'b0}]};
+
+  assign fill_pop = (head_valid || read_valid) && (head_stored | head_free) == 2'b11;
+  assign buffer_pop = fill_pop && head_valid;
+  assign buffer_push = read_valid && !(fill_pop && !head_valid);
+  assign {fill_slot, fill_index, fill_block} = head_owner;
+  assign fill_banks = (head_valid || read_valid) ? 8'(~head_stored) << {head_owner[3:2], 1'b0} : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_write_pointer <= '0;
+      buffer_read_pointer <= '0;
+      fill_count <= '0;
+      entry_valid <= '0;
+      entry_written <= '0;
+    end else begin
+      if (buffer_push)
+        buffer_write_pointer <= buffer_write_pointer + 1'b1;
+      if (buffer_pop)
+        buffer_read_pointer <= buffer_read_pointer + 1'b1;
+      fill_count <= fill_count + 4'(buffer_push) - 4'(buffer_pop);
+      for (int e = 0; e < FILL_DEPTH; e++)
+        entry_written[e] <= entry_written[e] | {picked[1][e], picked[0][e]};
+      if (buffer_pop)
+        entry_valid[buffer_read_pointer] <= 1'b0;
+      if (buffer_push) begin
+        entry_valid[buffer_write_pointer] <= 1'b1;
+        entry_written[buffer_write_pointer] <= read_picked;
+      end
+    end
+  end
+
   assign fill_valid = fill_held != '0;
-  assign fill_urgent = fill_held >= 4'(URGENT_LEVEL);
+  // Urgent only once full, where rready drops. Holding gathers any earlier
+  // cost more gather cycles than it gained on the read port.
+  assign fill_urgent = fill_held >= 4'(FILL_DEPTH);
   assign fetch_quiet = !m_axi_arvalid && !address_load && outstanding == '0 && !fill_valid;
-  assign fetch_idle = fetch_quiet && queue_count == '0 && !head_valid && !product_valid && m_axi_rready && !read_error;
+  assign fetch_idle = fetch_quiet && queue_count == '0 && !queued_valid && !product_valid && m_axi_rready && !read_error;
 
 endmodule
