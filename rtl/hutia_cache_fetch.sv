@@ -82,12 +82,14 @@ module hutia_cache_fetch (
 
   // QUEUE HEAD
   // The head of the queue is registered, so that the address products start
-  // from a register and not from the queue's read select.
+  // from a register and not from the queue's read select. The group is added
+  // to the low base bits here and the carry goes into the upper bits a stage
+  // later, because the whole 34-bit sum did not fit one cycle.
   logic        queued_valid;
   logic        queued_take;
   logic        queued_clk;
   logic        queued_chroma;
-  logic [7:0]  queued_group;
+  logic [8:0]  queued_low;               // low base bits plus the group, with carry
   logic [11:0] queued_row;
   logic [3:0]  queued_slot;
   logic [3:0]  queued_index;
@@ -116,7 +118,7 @@ module hutia_cache_fetch (
 
   always_ff @(posedge queued_clk) begin
     queued_chroma <= queue_chroma;
-    queued_group <= queue_group;
+    queued_low <= 9'((queue_chroma ? chroma_base[13:6] : luma_base[13:6])) + 9'(queue_group);
     queued_row <= queue_row;
     queued_slot <= queue_slot;
     queued_index <= queue_index;
@@ -132,7 +134,7 @@ module hutia_cache_fetch (
   always_ff @(posedge product_clk) begin
     product_high <= 20'(queued_row[11:6]) * 20'(pitch);
     product_low <= 20'(queued_row[5:0]) * 20'(pitch);
-    base_group <= (queued_chroma ? chroma_base : luma_base) + 34'(queued_group);
+    base_group <= {(queued_chroma ? chroma_base[39:14] : luma_base[39:14]) + 26'(queued_low[8]), queued_low[7:0]};
     product_slot <= queued_slot;
     product_index <= queued_index;
   end
