@@ -84,6 +84,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)"
 export HUTIA_SDC              = $(SDC_FILE)
 export HUTIA_GATE_SINKS       = 128
+# The packer's input buffer entries spread each gate's registers over about
+# 45 um, and the tree drove them from up to 42 um away, 102 ps of slew at SS
+# (trial nC). Splitting such gates at 30 um (trial nD) cured that but moved
+# the gyro ingress registers 51 ps and packer.frame_done 86 ps from the mean,
+# so the split by extent is off (0), and the leaf buffers of cts_post.tcl
+# serve every register farther than HUTIA_LEAF_REACH um from its driver.
+export HUTIA_GATE_SPAN        = 0
+export HUTIA_LEAF_REACH       = 25
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

@@ -1,3 +1,62 @@
+# LEAF BUFFERS
+# The tree builder drives a sparse clock net, such as the few registers on the
+# free clock (the unit enable registers) or a clone's spread leaf, from leaves
+# up to 130 um across, which gave 142 ps of slew at SS in trial nD, and the
+# packer's spread entry leaves 102 ps (trial nC). A register or SRAM farther
+# than HUTIA_LEAF_REACH um from its driver gets a buffer at the centre of its
+# group of such sinks, each group at most 20 um across. Tree buffers and clock
+# gates are left to the tree.
+source $::env(HUTIA_FLOW)/icg_clone.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(HUTIA_LEAF_REACH) * $dbu}]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [hutia_sink_point $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[$sink findITerm GCLK] ne "NULL" || [regexp {^(BUF|CLKBUF|INV|HB)} [[$sink getMaster] getName]]} continue
+    lassign [hutia_sink_point $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $far]} continue
+  foreach group [hutia_split_groups $far 32 [expr {20 * $dbu}]] {
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach point $group {
+      incr sx [lindex $point 1]
+      incr sy [lindex $point 2]
+      lappend pins [get_pins [lindex $point 3]]
+    }
+    set n [llength $group]
+    set name "leaf_buffer_$leaf_buffers"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+      -buffer_name $name -net_name "${name}_net"
+    set leaf_net [[lindex $group 0 0] getNet]
+    if {$leaf_net eq "NULL" || $leaf_net eq $net} {
+      error "cts_post.tcl: no leaf buffer in front of [lindex $group 0 3]"
+    }
+    $leaf_net setSigType CLOCK
+    incr leaf_buffers
+  }
+}
+puts "cts_post.tcl: $leaf_buffers leaf buffers on clock sinks farther than $::env(HUTIA_LEAF_REACH) um from their driver"
+detailed_placement
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the SDC is read again before repair.

@@ -4,8 +4,9 @@
 set_wire_rc -clock -layer M5
 
 # CLOCK GATE CLONES
-# Each clock gate with more than HUTIA_GATE_SINKS sinks is split into clones
-# near its sinks (icg_clone.tcl). The enables then drive several gates, so
+# Each clock gate with more than HUTIA_GATE_SINKS sinks, or whose register
+# sinks spread wider than HUTIA_GATE_SPAN um, is split into clones near its
+# sinks (icg_clone.tcl). The enables then drive several gates, so
 # the design is repaired for slew and load, and the clones legalized, before
 # the tree is built.
 #
@@ -16,7 +17,27 @@ set_wire_rc -clock -layer M5
 # of up to 128 sinks, the tree-only trial noflat128 read 8.0% idle and 18.4%
 # in 1080p60 (run record Idle power trials).
 source $::env(HUTIA_FLOW)/icg_clone.tcl
-hutia_clone_gates $::env(HUTIA_GATE_SINKS)
+hutia_clone_gates $::env(HUTIA_GATE_SINKS) $::env(HUTIA_GATE_SPAN)
+
+# SRAM CLOCK GATES
+# Each SRAM has a clock gate of its own in the RTL, whose only load is the
+# SRAM's 25 fF clock pin. The gate drives it directly, and an ICGx1 gave
+# 233 ps of slew there in a trial, so these gates are upsized.
+set block [ord::get_db_block]
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$driver findITerm GCLK] ne "NULL"} {
+      $driver swapMaster $sram_gate_master
+      incr sized
+    }
+  }
+}
+puts "cts_pre.tcl: $sized SRAM clock gates upsized to [$sram_gate_master getName]"
 
 # REPAIR AND LEGALIZE
 # With the flow's slew margin (SLEW_MARGIN), as in the other repair steps.

@@ -5,9 +5,10 @@
 # before the registers that launch its enable (cts-1: cache.unit_gate.icg
 # clocked at 175 ps against 654 ps at the flops, setup -230 ps at ENA).
 #
-# Here every gate with more than HUTIA_GATE_SINKS clock sinks is split into
-# clones, one for each compact group of sinks, and every gate and clone is
-# placed at the centre of its sinks. Left where the placer put it, near its
+# Here every gate with more than HUTIA_GATE_SINKS clock sinks, and every leaf
+# gate whose sinks spread more than HUTIA_GATE_SPAN um in x or y, is split
+# into clones, one for each compact group of sinks, and every gate and clone
+# is placed at the centre of its sinks. Left where the placer put it, near its
 # enable logic, a gate drove its leaf net from up to 70 um away, which broke
 # the clock slew limit (final-6: the fill buffer's slot and fill word gates).
 # Each clone copies every input connection of the gate (CLK, ENA, SE), so
@@ -33,20 +34,23 @@ proc hutia_sink_point {iterm} {
 }
 
 # Recursive bisection along the longer side at the median, until each group
-# holds at most `limit` sinks. Deterministic: ties break on the sink's name.
-proc hutia_split_groups {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# holds at most `limit` sinks and, where `span` is above 0, spans at most
+# `span` database units in x and in y. Deterministic: ties break on the
+# sink's name.
+proc hutia_split_groups {points limit span} {
   set xs [lsort -integer [lmap p $points {lindex $p 1}]]
   set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+  set extent [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $points] <= $limit && ($span <= 0 || $extent <= $span || [llength $points] == 1)} {
+    return [list $points]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set sorted [lsort -index 3 $points]
   set sorted [lsort -integer -index $axis $sorted]
   set half [expr {[llength $sorted] / 2}]
   return [concat \
-    [hutia_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [hutia_split_groups [lrange $sorted $half end] $limit]]
+    [hutia_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [hutia_split_groups [lrange $sorted $half end] $limit $span]]
 }
 
 # Depth of a gate below the clock root: the number of gates above it
@@ -69,8 +73,9 @@ proc hutia_gate_depth {inst} {
   return $depth
 }
 
-proc hutia_clone_gates {limit} {
+proc hutia_clone_gates {limit span_um} {
   set block [ord::get_db_block]
+  set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm ENA] ne "NULL"} {
@@ -95,7 +100,16 @@ proc hutia_clone_gates {limit} {
       lassign [hutia_sink_point $iterm] x y
       lappend points [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set groups [hutia_split_groups $points $limit]
+    # Leaf gates, whose sinks are registers, are also split by extent, since
+    # the tree builder drives a spread leaf net from far away. Gates that
+    # clock other gates are split by count alone, to keep their enables few.
+    set leaf 1
+    foreach iterm $sinks {
+      if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        set leaf 0
+      }
+    }
+    set groups [hutia_split_groups $points $limit [expr {$leaf ? $span : 0}]]
     if {[llength $groups] > 1} {
       incr split
     }
@@ -142,5 +156,5 @@ proc hutia_clone_gates {limit} {
       incr index
     }
   }
-  puts "icg_clone.tcl: [llength $gates] clock gates, $split split into $clones more, at most $limit sinks each, each at its sinks' centre"
+  puts "icg_clone.tcl: [llength $gates] clock gates, $split split into $clones more, at most $limit sinks and, for leaf gates, $span_um um across each, each at its sinks' centre"
 }
