@@ -196,17 +196,28 @@ on two threads and fails on any error or on a run longer than 300 s. It then
 runs every model once more with one protocol rule switched off and requires
 each of these fault runs to fail on the expected property. Output is left in
 ``build/murphi/`` with a summary in ``summary.txt``. The whole target takes
-about 5 minutes, most of it in the two nominal runs and the two-lane fault
-run, whose liveness check needs the full state space.
+about 3.5 minutes when run serially, most of it in the two nominal runs and
+the two-lane fault run, whose liveness check needs the full state space.
 
 The message model (``cache_messages.m``) treats every fill and gather step as
 a separate event that may interleave with any other. Fill requests are
 nondeterministic, so a request may come from the span prefetch, from a
 bounding box that reaches a row the group never uses, or from a replay. The
 pipeline model (``cache_pipeline.m``) runs the stated stage timing cycle by
-cycle with all the tables, the fill buffer, the bank use of the tracking
-window and two lanes. Its only free choices are the coordinates of each lane pair, whether a
-read beat arrives and whether the stream sink takes a set of taps.
+cycle with all the tables, the fill buffer, the banks and two lanes. Its
+only free choices are the coordinates of each lane pair and the word parities
+their footprints read, whether a read beat arrives and whether the stream sink
+takes a set of taps.
+
+The fill scheduler of the pipeline model is the design's. A beat holds one
+word of each parity, and each parity writes its oldest unwritten word whose
+bank is free of the gather that reaches the SRAM with it (the design checks
+that gather in its bank address stage), so a word may be written ahead of the
+head beat. The beat in the read data input register is the
+youngest entry of the buffer. Beats leave in arrival order once both words are
+written, a row turns VALID when its last beat leaves, the read data channel is
+ready while the buffer has room at the start of the cycle, and gathers are held
+only while the buffer is full.
 
 ======================  ==================  ==================
 Size                    Message model       Pipeline model
@@ -216,15 +227,15 @@ Groups (plane, column)  2                   2
 Source rows             4                   4
 Window rows             3                   3
 Window tops             2                   2
-Banks                   none                2 (row modulo 2)
+Banks                   none                4 (row modulo 2, parity)
 Outstanding fills       2                   2
-Fill buffer             1 fill              3 words
-Words per fill          1                   2
+Fill buffer             1 fill              2 beats
+Words per fill          1                   2 beats of 2 words
 Gathers in flight       1                   4 tap sets
 Lanes                   1                   2
-Pixels per frame        3                   3 lane pairs
-States                  1,191,192           185,235
-Run time (2 threads)    65 s                54 s
+Pixels per frame        3                   2 lane pairs
+States                  1,191,192           204,995
+Run time (2 threads)    44 to 45 s          37 to 47 s
 ======================  ==================  ==================
 
 The message model also carries a per-row slot offset that changes at any
@@ -237,8 +248,9 @@ The models check the following.
   its slot, and a bank write never lands in a slot re-tagged since its
   request (both models).
 - Data: a VALID row holds its own source row and a gather reads the rows of
-  its own tag (both models). A fill word never changes a row that a gather
-  between lookup and SRAM read will read (pipeline model).
+  its own tag (both models). In the pipeline model this holds for every word
+  of the row, and a fill word never changes a row that a gather between
+  lookup and SRAM read will read.
 - Order: a REQUESTED row has exactly one fill outstanding or buffered and any
   other row none, and ``fill_count`` and ``hit_count`` equal the fills and
   lanes they stand for (both models).
@@ -252,17 +264,30 @@ What the models leave out:
 
 - Sizes are cut down as in the table. A window of 3 rows moved in steps of 1
   stands for a window of 16 rows moved in steps of 4.
+- The pipeline model runs 2 lane pairs per frame, not 3. With 3 pairs the
+  out-of-order writes took it to about 1.45 million states, and the liveness
+  check was still running after 240 s, so sequences that need a third pair in
+  flight are left out.
 - Fill order is built into both models as one queue, so order is checked only
-  through the request and count invariants above. The pipeline model writes
-  only the oldest buffered word, so the words that the design writes ahead of
-  it are checked by the unit testbench, not by the models.
+  through the request and count invariants above.
+- In the pipeline model every footprint covers both row classes, and one slot
+  with a 3-row window leaves at most one row waiting for a fill while a gather
+  is in flight. The words written ahead of the head are therefore the other
+  parity's words of later beats of the head's own row. A word of a younger row written ahead
+  of the head, which the design does when the row classes differ, is checked
+  by the unit testbench only.
+- A lane pair reads one set of word parities for both lanes.
 - The progress check is Rumur liveness, which asks only that completion stays
   reachable. It does not prove that every schedule completes, so a fill
-  starved forever by gathers is not covered. The nearly-full rule is modelled
-  but the bounded pixel stream cannot starve a fill.
+  starved forever by gathers is not covered. The full-buffer hold is modelled,
+  but the pipeline model requests only the rows the waiting lanes need, so a
+  full buffer never meets a lane that hits and the hold never acts. A variant
+  with a free request of the lowest INVALID row ahead of the lanes reached it,
+  at 634,407 states and 230 s for the nominal run, and its two-lane fault run
+  ran past 300 s, so it is not part of ``make model``.
 - Gathers that read two addresses of one bank in one cycle, and footprints
   that straddle two column groups, are not modelled. The pipeline model has
-  one slot and every footprint reads both of its banks.
+  one slot and every footprint reads both of its rows.
 - The pipeline model prefetches only from the coordinate register and does not
   model bounding-box requests. The message model covers those.
 - AXI errors and core reset with reads outstanding are outside both models.
@@ -297,9 +322,16 @@ frame start drains           ownership               A bounding-box fill is stil
 (message model)                                      the last pixel, and frame start clears the tag
                                                      it belongs to. Decision: frame start waits for
                                                      the fetch queue and fill buffer to be empty.
-fill waits for the window    bank read and written   A fill word for row 2 is written while a gather
-(pipeline model)             in one cycle            of rows 0 and 1 reads the same bank. Decision:
-                                                     no fill word to a bank used in stages 1 to 6.
+fill waits for the bank      bank read and written   A fill word for row 2 is written in the cycle a
+(pipeline model)             in one cycle            gather of rows 0 and 1 reads the same bank.
+                                                     Decision: no fill word to a bank that the
+                                                     gather in the bank address stage uses.
+beat leaves when written     data                    A gather of rows 0 and 1 reads the even words
+(pipeline model)                                     when beat 0 of row 2 arrives. Its odd word is
+                                                     written and the beat leaves, beat 1 follows in
+                                                     full and row 2 turns VALID without the even
+                                                     word of beat 0. Decision: a beat leaves only
+                                                     with both words written.
 issue needs credit           buffer behind the tap   With the sink not ready, gathers keep issuing
 (pipeline model)             register overflows      and a set of taps has nowhere to go. Decision:
                                                      issue only with room for every gather in flight.

@@ -19,7 +19,8 @@ MODEL_FAULTS := \
 	cache_messages.WINDOW_MOVES \
 	cache_messages.REQUESTED_STATE \
 	cache_messages.FRAME_START_DRAINS \
-	cache_pipeline.FILL_WAITS_FOR_WINDOW \
+	cache_pipeline.FILL_WAITS_FOR_BANK \
+	cache_pipeline.BEAT_LEAVES_WHEN_WRITTEN \
 	cache_pipeline.ISSUE_NEEDS_CREDIT \
 	cache_pipeline.LANES_ONE_AT_A_TIME \
 	cache_pipeline.RETAG_WAITS_FOR_HITS \
@@ -30,7 +31,8 @@ cache_messages.RETAG_WAITS_FOR_HITS.expect  := keeps the window
 cache_messages.WINDOW_MOVES.expect          := deadlock
 cache_messages.REQUESTED_STATE.expect       := order
 cache_messages.FRAME_START_DRAINS.expect    := ownership
-cache_pipeline.FILL_WAITS_FOR_WINDOW.expect := bank read and written
+cache_pipeline.FILL_WAITS_FOR_BANK.expect   := bank read and written
+cache_pipeline.BEAT_LEAVES_WHEN_WRITTEN.expect := data: a valid row
 cache_pipeline.ISSUE_NEEDS_CREDIT.expect    := pipeline must stall
 cache_pipeline.LANES_ONE_AT_A_TIME.expect   := every frame completes
 cache_pipeline.RETAG_WAITS_FOR_HITS.expect  := no re-tag under a gather

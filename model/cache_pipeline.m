@@ -3,19 +3,20 @@ const
   GROUPS: 2;                    -- stands for plane and column group together
   SOURCE_ROWS: 4;
   WINDOW: 3;                    -- rows per group window
-  BANKS: 2;                     -- bank is source row modulo BANKS
+  BANKS: 2;                     -- row class is source row modulo BANKS
+  PARITIES: 2;                  -- a bank is one row class and one word parity
   LANES: 2;
-  STAGES: 6;                    -- tracking window of the fill scheduler
+  STAGES: 6;                    -- issue register to tap register
   READ_STAGE: 3;                -- SRAM read
   TAP_BUFFER: 4;                -- room behind the pipeline, in cycles of taps
   MAX_FILLS: 2;                 -- read bursts outstanding
-  WORDS: 2;                     -- beats and bank words per fill
-  FILL_BUFFER: 3;               -- words
-  NEARLY_FULL: 2;               -- words
-  PAIRS: 3;                     -- lane pairs per frame
+  BEATS: 2;                     -- per fill, one word of each parity per beat
+  FILL_BUFFER: 2;               -- beats, the read data input register among them
+  PAIRS: 2;                     -- lane pairs per frame
 
   -- Protocol rules. Each one is switched off by the fault runs of make model.
-  FILL_WAITS_FOR_WINDOW: true;
+  FILL_WAITS_FOR_BANK: true;
+  BEAT_LEAVES_WHEN_WRITTEN: true;
   ISSUE_NEEDS_CREDIT: true;
   LANES_ONE_AT_A_TIME: true;
   RETAG_WAITS_FOR_HITS: true;
@@ -29,6 +30,9 @@ type
   index_t: 0..WINDOW-1;
   pixel_row_t: 0..SOURCE_ROWS-2;       -- upper row of a 2x2 footprint
   bank_t: 0..BANKS-1;
+  parity_t: 0..PARITIES-1;
+  words_t: enum { EVEN_WORD, ODD_WORD, BOTH_WORDS };   -- word parities a footprint reads
+  beat_t: 0..BEATS-1;
   lane_t: 0..LANES-1;
   stage_t: 1..STAGES;
   row_state_t: enum { INVALID, REQUESTED, VALID };
@@ -47,12 +51,14 @@ type
     row: pixel_row_t;
     slot: slot_t;
     index: index_t;                    -- window index of the upper row at lookup
+    words: words_t;                    -- kept up to the SRAM read
   end;
 
   pixel_t: record
     pending: boolean;
     group: group_t;
     row: pixel_row_t;
+    words: words_t;
   end;
 
   fill_t: record
@@ -62,9 +68,10 @@ type
     row: row_t;
   end;
 
-  word_t: record
+  beat_entry_t: record
     fill: fill_t;
-    last: boolean;
+    beat: beat_t;
+    written: array [parity_t] of boolean;
   end;
 
   data_t: record
@@ -75,7 +82,7 @@ type
 var
   tag: array [slot_t] of tag_t;
   row_state: array [slot_t] of array [index_t] of row_state_t;
-  cell: array [slot_t] of array [index_t] of data_t;
+  cell: array [slot_t] of array [index_t] of array [beat_t] of array [parity_t] of data_t;
   hits: array [slot_t] of gather_count_t;       -- lanes in flight that hit the slot
   fills: array [slot_t] of fill_count_t;        -- fills outstanding or buffered
 
@@ -84,8 +91,8 @@ var
 
   read_queue: array [0..MAX_FILLS-1] of fill_t;
   read_count: 0..MAX_FILLS;
-  beats_sent: 0..WORDS-1;                       -- of the oldest burst
-  fill_buffer: array [0..FILL_BUFFER-1] of word_t;
+  beats_sent: 0..BEATS-1;                       -- of the oldest burst
+  fill_buffer: array [0..FILL_BUFFER-1] of beat_entry_t;
   buffer_count: 0..FILL_BUFFER;
 
   input: array [lane_t] of pixel_t;             -- registered coordinates of one cycle
@@ -138,13 +145,23 @@ begin
   return high + 2 - low <= WINDOW;
 end;
 
-function window_uses(b: bank_t): boolean;
+function uses_parity(w: words_t; p: parity_t): boolean;
 begin
-  return exists k: stage_t do
-           exists l: lane_t do
-             stage[k][l].valid
-             & (stage[k][l].row % BANKS = b | (stage[k][l].row + 1) % BANKS = b)
-           endexists
+  return w = BOTH_WORDS | (w = EVEN_WORD & p = 0) | (w = ODD_WORD & p = 1);
+end;
+
+function footprint_uses(row: pixel_row_t; w: words_t; b: bank_t; p: parity_t): boolean;
+begin
+  return uses_parity(w, p) & (row % BANKS = b | (row + 1) % BANKS = b);
+end;
+
+-- The design checks the gather in its bank address stage, which is the one
+-- that reads the SRAM in the cycle the word is written.
+function read_uses(b: bank_t; p: parity_t): boolean;
+begin
+  return exists l: lane_t do
+           stage[READ_STAGE][l].valid
+           & footprint_uses(stage[READ_STAGE][l].row, stage[READ_STAGE][l].words, b, p)
          endexists;
 end;
 
@@ -185,7 +202,7 @@ begin
   endfor;
   for i: 0..FILL_BUFFER-1 do
     if i < buffer_count then
-      if fill_buffer[i].last & fill_buffer[i].fill.slot = s then n := n + 1; endif;
+      if fill_buffer[i].beat = BEATS - 1 & fill_buffer[i].fill.slot = s then n := n + 1; endif;
     endif;
   endfor;
   return n;
@@ -202,7 +219,7 @@ begin
   endfor;
   for i: 0..FILL_BUFFER-1 do
     if i < buffer_count then
-      if fill_buffer[i].last & fill_buffer[i].fill.slot = s
+      if fill_buffer[i].beat = BEATS - 1 & fill_buffer[i].fill.slot = s
          & fill_buffer[i].fill.row = tag[s].top + x then n := n + 1; endif;
     endif;
   endfor;
@@ -239,9 +256,15 @@ end;
 procedure check_read(e: lane_entry_t; offset: 0..1);
 var c: data_t;
 begin
-  c := cell[e.slot][e.index + offset];
-  assert !isundefined(c.group) "gather reads a cell no fill has written";
-  assert c.group = e.group & c.row = e.row + offset "gather reads data of another tag or row";
+  for w: beat_t do
+    for p: parity_t do
+      if uses_parity(e.words, p) then
+        c := cell[e.slot][e.index + offset][w][p];
+        assert !isundefined(c.group) "gather reads a cell no fill has written";
+        assert c.group = e.group & c.row = e.row + offset "gather reads data of another tag or row";
+      endif;
+    endfor;
+  endfor;
 end;
 
 -- RESET
@@ -273,7 +296,7 @@ end;
 
 -- COORDINATE GENERATOR
 
-ruleset g0: group_t; r0: pixel_row_t; g1: group_t; r1: pixel_row_t do
+ruleset g0: group_t; r0: pixel_row_t; g1: group_t; r1: pixel_row_t; w: words_t do
   rule "coordinates arrive"
     entered < PAIRS & !input[0].pending & !input[1].pending
   ==>
@@ -281,9 +304,11 @@ ruleset g0: group_t; r0: pixel_row_t; g1: group_t; r1: pixel_row_t do
     input[0].pending := true;
     input[0].group := g0;
     input[0].row := r0;
+    input[0].words := w;
     input[1].pending := true;
     input[1].group := g1;
     input[1].row := r1;
+    input[1].words := w;
     entered := entered + 1;
   end;
 end;
@@ -305,9 +330,13 @@ ruleset beat: boolean; ready: boolean do
       issue: boolean;
       retag: boolean;
       retag_lane: lane_t;
-      write: boolean;
-      head: word_t;
-      write_bank: bank_t;
+      write: array [parity_t] of boolean;
+      pick: array [parity_t] of 0..FILL_BUFFER-1;
+      word: beat_entry_t;
+      head: beat_entry_t;
+      pop: boolean;
+      room: boolean;
+      urgent: parity_t;
       request: boolean;
       request_row: row_t;
       request_slot: slot_t;
@@ -354,21 +383,44 @@ ruleset beat: boolean; ready: boolean do
       retag := (hits[s] = 0 | !RETAG_WAITS_FOR_HITS) & (fills[s] = 0 | !RETAG_WAITS_FOR_FILLS);
     endif;
 
-    -- fill scheduler
-    write := false;
+    -- fill scheduler, oldest unwritten word per parity whose bank is free
+    for p: parity_t do
+      write[p] := false;
+      pick[p] := 0;
+      for i: 0..FILL_BUFFER-1 do
+        if !write[p] & i < buffer_count then
+          if !fill_buffer[i].written[p]
+             & (!read_uses(fill_buffer[i].fill.row % BANKS, p) | !FILL_WAITS_FOR_BANK) then
+            write[p] := true;
+            pick[p] := i;
+          endif;
+        endif;
+      endfor;
+    endfor;
+
+    -- head beat leaves in arrival order
+    pop := false;
     if buffer_count > 0 then
       head := fill_buffer[0];
-      write_bank := head.fill.row % BANKS;
-      write := !window_uses(write_bank) | !FILL_WAITS_FOR_WINDOW;
+      if BEAT_LEAVES_WHEN_WRITTEN then
+        pop := forall p: parity_t do head.written[p] | (write[p] & pick[p] = 0) endforall;
+      else
+        pop := exists p: parity_t do head.written[p] | (write[p] & pick[p] = 0) endexists;
+      endif;
     endif;
 
-    -- gather issue needs credit and yields to a nearly full fill buffer
+    -- gather issue needs credit and yields to a full fill buffer
     credit := occupied_stages() + taps < TAP_BUFFER | !ISSUE_NEEDS_CREDIT;
     hold := false;
-    if buffer_count >= NEARLY_FULL then
+    if buffer_count = FILL_BUFFER then
+      if head.written[0] then
+        urgent := 1;
+      else
+        urgent := 0;
+      endif;
       for l: lane_t do
         if candidate[l] then
-          if input[l].row % BANKS = write_bank | (input[l].row + 1) % BANKS = write_bank then
+          if footprint_uses(input[l].row, input[l].words, head.fill.row % BANKS, urgent) then
             hold := true;
           endif;
         endif;
@@ -399,37 +451,49 @@ ruleset beat: boolean; ready: boolean do
     -- SRAM read
     for l: lane_t do
       if stage[READ_STAGE][l].valid then
-        if write then
-          assert stage[READ_STAGE][l].row % BANKS != write_bank
-               & (stage[READ_STAGE][l].row + 1) % BANKS != write_bank
-            "bank read and written in one cycle";
-        endif;
+        for p: parity_t do
+          if write[p] then
+            assert !footprint_uses(stage[READ_STAGE][l].row, stage[READ_STAGE][l].words,
+                                   fill_buffer[pick[p]].fill.row % BANKS, p)
+              "bank read and written in one cycle";
+          endif;
+        endfor;
         check_read(stage[READ_STAGE][l], 0);
         check_read(stage[READ_STAGE][l], 1);
       endif;
     endfor;
 
-    -- bank write
-    if write then
-      assert fill_matches_tag(head.fill) "fill lands in a slot re-tagged since its request";
+    -- bank writes
+    for p: parity_t do
+      if write[p] then
+        word := fill_buffer[pick[p]];
+        assert fill_matches_tag(word.fill) "fill lands in a slot re-tagged since its request";
+        s := word.fill.slot;
+        x := word.fill.row - word.fill.top;
+        assert row_state[s][x] = REQUESTED "fill lands in a row that is not requested";
+        for j: stage_t do
+          for l: lane_t do
+            if j <= READ_STAGE & stage[j][l].valid then
+              if stage[j][l].slot = s & (stage[j][l].index = x | stage[j][l].index + 1 = x) then
+                assert word.fill.group = stage[j][l].group
+                     & word.fill.row = stage[j][l].row + x - stage[j][l].index
+                  "fill overwrites a row a gather in flight will read";
+              endif;
+            endif;
+          endfor;
+        endfor;
+        cell[s][x][word.beat][p].group := word.fill.group;
+        cell[s][x][word.beat][p].row := word.fill.row;
+        fill_buffer[pick[p]].written[p] := true;
+      endif;
+    endfor;
+
+    -- a row turns valid when its last beat leaves
+    room := buffer_count < FILL_BUFFER;
+    if pop then
       s := head.fill.slot;
       x := head.fill.row - head.fill.top;
-      assert row_state[s][x] = REQUESTED "fill lands in a row that is not requested";
-      for j: stage_t do
-        for l: lane_t do
-          if j <= READ_STAGE & stage[j][l].valid then
-            if stage[j][l].slot = s & (stage[j][l].index = x | stage[j][l].index + 1 = x) then
-              assert head.fill.group = stage[j][l].group
-                   & head.fill.row = stage[j][l].row + x - stage[j][l].index
-                "fill overwrites a row a gather in flight will read";
-            endif;
-          endif;
-        endfor;
-      endfor;
-
-      cell[s][x].group := head.fill.group;
-      cell[s][x].row := head.fill.row;
-      if head.last then
+      if head.beat = BEATS - 1 then
         row_state[s][x] := VALID;
         fills[s] := fills[s] - 1;
       endif;
@@ -463,6 +527,7 @@ ruleset beat: boolean; ready: boolean do
     endfor;
     for l: lane_t do
       clear_lane_entry(stage[1][l]);
+      undefine stage[READ_STAGE + 1][l].words;
     endfor;
 
     -- issue into the first stage
@@ -475,6 +540,7 @@ ruleset beat: boolean; ready: boolean do
           stage[1][l].row := input[l].row;
           stage[1][l].slot := s;
           stage[1][l].index := input[l].row - tag[s].top;
+          stage[1][l].words := input[l].words;
           hits[s] := hits[s] + 1;
           clear_pixel(input[l]);
         endif;
@@ -495,12 +561,15 @@ ruleset beat: boolean; ready: boolean do
       endif;
     endif;
 
-    -- read data channel, ready while the fill buffer has room
-    if beat & read_count > 0 & buffer_count < FILL_BUFFER then
+    -- read data channel, ready from a register while the fill buffer has room
+    if beat & read_count > 0 & room then
       fill_buffer[buffer_count].fill := read_queue[0];
-      fill_buffer[buffer_count].last := beats_sent = WORDS - 1;
+      fill_buffer[buffer_count].beat := beats_sent;
+      for p: parity_t do
+        fill_buffer[buffer_count].written[p] := false;
+      endfor;
       buffer_count := buffer_count + 1;
-      if beats_sent = WORDS - 1 then
+      if beats_sent = BEATS - 1 then
         beats_sent := 0;
         k := 0;
         while k + 1 < MAX_FILLS do
@@ -570,8 +639,12 @@ invariant "data: a valid row holds its own source row"
   forall s: slot_t do
     forall x: index_t do
       row_state[s][x] = VALID ->
-        (!isundefined(cell[s][x].group)
-         & cell[s][x].group = tag[s].group & cell[s][x].row = tag[s].top + x)
+        forall w: beat_t do
+          forall p: parity_t do
+            !isundefined(cell[s][x][w][p].group)
+            & cell[s][x][w][p].group = tag[s].group & cell[s][x][w][p].row = tag[s].top + x
+          endforall
+        endforall
     endforall
   endforall;
 
