@@ -99,8 +99,9 @@ outstanding on AXI and waiting in the fill buffer.
 
 Each beat holds one row of one block, which is two bank words of six samples
 in the two banks of the row's parity pair. The fill scheduler writes each word
-on its own, in a cycle when no gather in the six-cycle tracking window
-(stages 1 to 6 below) uses that bank. In each cycle it writes at most one word
+on its own, in a cycle when the gather in the bank address stage (stage 2
+below), the only stage that addresses the SRAMs, does not use that bank. The
+six-cycle tracking window makes that stage's use known exactly. In each cycle it writes at most one word
 to an even bank and one to an odd bank, each time the oldest buffered word
 whose bank is free, so a word held by a gather does not hold back the words of
 other rows behind it. Beats still leave the buffer in arrival order, and a row
