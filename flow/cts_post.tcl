@@ -3,12 +3,19 @@
 # free clock (the unit enable registers) or a clone's spread leaf, from leaves
 # up to 130 um across, which gave 142 ps of slew at SS in trial nD, and the
 # packer's spread entry leaves 102 ps (trial nC). A register or SRAM farther
-# than HUTIA_LEAF_REACH um from its driver gets a buffer at the centre of its
-# group of such sinks, each group at most 20 um across. Tree buffers and clock
+# than HUTIA_LEAF_REACH um from its driver gets a buffer for its group of such
+# sinks, each group at most 20 um across. Tree buffers and clock
 # gates are left to the tree.
+#
+# Each buffer stands halfway between the driver and its group, so that it
+# halves the long wire rather than adding its delay at the end of it. At the
+# group itself, a leaf buffer clocked pose.gyro_ready 91.4 ps after the mean
+# at SS in run r3, against the port skew limit of 50 ps, and without one its
+# slew was 92.5 ps (trial nG).
 source $::env(HUTIA_FLOW)/icg_clone.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
 set reach [expr {$::env(HUTIA_LEAF_REACH) * $dbu}]
 set leaf_buffers 0
 foreach net [$block getNets] {
@@ -44,7 +51,7 @@ foreach net [$block getNets] {
     set n [llength $group]
     set name "leaf_buffer_$leaf_buffers"
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+      -location [list [expr {($driver_x + double($sx) / $n) / 2 / $dbu}] [expr {($driver_y + double($sy) / $n) / 2 / $dbu}]] \
       -buffer_name $name -net_name "${name}_net"
     set leaf_net [[lindex $group 0 0] getNet]
     if {$leaf_net eq "NULL" || $leaf_net eq $net} {
