@@ -145,7 +145,7 @@ Second reading
      - At 10 degrees a 48-sample group needs about 10.5 luma or 6.2 chroma rows, so two lanes need 1.7 and 2.1 beats a cycle from a port that carries one. A 4K frame then reaches at best 1.10 pixels a cycle, below the 1.244 of 4K120.
      - serious
      - The plan derives the roll limits instead: full rate to about 2 degrees, the 4K120 rate to about 6 degrees, correct but slower beyond.
-     - ``test=4k120`` at small roll (1762 pixels per 1000 cycles). ``test=rotation`` checks a 3840-wide frame at 6 degrees against the model and measured 1159, below the 1245 expected, so the 6-degree rate is open and listed as pending.
+     - ``test=4k120`` at small roll (1895 pixels per 1000 cycles). ``test=rotation`` checks a 3840-wide frame at 6 degrees against the model and measures 1330 against the 1245 expected (RTL e73f76e), since the prefetcher requests in each column group only the rows that the span reaches there and fill words are written ahead of a held head.
    * - R2
      - In 1080p60 at 10 degrees a row reaches 167 rows further down, 2.57 ms of readout, but 16 samples at 8 kHz span 1.875 ms, so every row takes the oldest pose.
      - serious
@@ -200,7 +200,7 @@ The revised clocking of *hutia-eis design plan* (Clock gating, Port registers) w
      - Unit enables raised for as long as a frame runs keep every unit clocked between rows, and at 1080p60, where a row takes 15,432 cycles and the work about 1,000 of them, the clock network alone would take most of the 30% budget.
      - serious
      - Every unit gate follows its unit's own work and held data (jobs, buffered groups, reads outstanding, beats held), not a frame flag.
-     - Unit benches of the pose unit, homography unit and packer check that the unit clock is quiet when idle. Power ratios on the new clocking: open until a tree or routed run measures them.
+     - Unit benches of the pose unit, homography unit and packer check that the unit clock is quiet when idle. Power ratios on the new clocking: open until a routed run measures them, listed in the pending list.
    * - C4
      - With one register more on the core's copy of STOP than on the frame start request, a START written together with STOP is acknowledged before the core sees STOP, and with the cache reading a later copy than IDLE, IDLE can read 1 while the cache starts one more read, which a core-only reset then leaves outstanding.
      - serious
@@ -215,7 +215,7 @@ The revised clocking of *hutia-eis design plan* (Clock gating, Port registers) w
      - Each SRAM is one gate deep and its address and data registers two gates deep, so a balanced tree can still clock the SRAM later than its registers and eat the SRAM's hold time at FF, or earlier and cut setup at SS.
      - minor
      - The SRAM gate sits inside ``hutia_sram`` on ``clk``, and the bank registers' paths into the SRAM are short. SS setup and FF hold at the SRAM pins are judged in the flow.
-     - Open: judged on the next routed run.
+     - Open until a routed run judges them, listed in the pending list.
    * - C7
      - The plan's enable budgets mixed the gate's own delay into the time left for the enable, so the figures did not add up to the period.
      - minor

@@ -148,4 +148,4 @@ Each timing model is written in a session of its own with one corner loaded, bec
 What is not signed off
 ----------------------
 
-The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``final-6h`` these were open: setup at SS (-50.4 ps, at the pose unit's clock gate enables from ``gyro_valid``), the port register window (162.9 ps at SS against 50 ps), clock slew (97.9 ps at TT against 60 ps), the throughput at 6 degrees of roll (1159 against 1245 pixels per 1000 cycles), and sign-off's rtl check of the SRAM clock pins, which is a fault of the check and for which ``scripts/sram_clock_gates`` stands in. The views of such a block describe its timing as built, misses included.
+The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``final-6h`` these were open: setup at SS (-50.4 ps, at the pose unit's clock gate enables from ``gyro_valid``), the port register window (162.9 ps at SS against 50 ps) and clock slew (97.9 ps at TT against 60 ps). The clocking revision in the RTL since then addresses all three and also brings the throughput at 6 degrees of roll to 1330 pixels per 1000 cycles (``test=rotation``, RTL e73f76e), and sign-off's rtl check now passes on its scan netlist, but the revision has not been routed yet. The views of such a block describe its timing as built, misses included.

@@ -8,7 +8,7 @@ We judged the tree at the tree stage, without the stage's repair, on placed data
 Trials
 ------
 
-``tA`` and ``tB`` used the RTL of ``final-6h`` (5e48cf3) with the new outline. ``nA`` to ``nE`` used the RTL of merge d8526ba, the first with the revised clocking (before the fetch fixes of d9ec01c and e73f76e and the fill change of 1e97178).
+``tA`` and ``tB`` used the RTL of ``final-6h`` (5e48cf3) with the new outline. ``nA`` to ``nF`` used the RTL of merge d8526ba, the first with the revised clocking (before the fetch fixes of d9ec01c and e73f76e and the fill change of 1e97178), and ``nG`` and ``nH`` the placed database of run ``r3`` (RTL e73f76e).
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,39 @@ Trials
      - 142.7 ps (30)
      - -317.9 ps, ``cache.fetch.request_queue.slot[1].gate``
 
+   * - ``nE``
+     - d8526ba
+     - as ``nD``, and a buffer near every register farther than 40 um from its leaf driver
+     - 353
+     - 86.0 ps (35)
+     - 54.4 ps (1)
+     - 64.2 ps (13)
+     - -317.9 ps, as ``nD``
+   * - ``nF``
+     - d8526ba
+     - as ``nB``, SRAM gates ICGx4, no split by extent, leaf buffers at 25 um
+     - 353
+     - 74.3 ps (2)
+     - 38.7 ps (0)
+     - 65.4 ps (9)
+     - -270.8 ps, as ``nB``
+   * - ``nG``
+     - e73f76e
+     - as ``nF``, port registers without leaf buffers
+     - 353
+     - 47.7 ps (0)
+     - 20.1 ps (0)
+     - 92.5 ps (11), at ``pose.gyro_ready``
+     - -232.3 ps, ``pose.unit_gate``
+   * - ``nH``
+     - e73f76e
+     - as ``nF``, each leaf buffer halfway between driver and sinks
+     - 353
+     - 70.9 ps (1), ``pose.gyro_ready``
+     - 27.2 ps (0)
+     - 62.3 ps (8)
+     - -217.6 ps, ``pose.unit_gate``
+
 Port registers at the edge took their count from 1,434 to 353, and the tree builder's insertion delay estimate put all of them within 41 ps of the mean at SS (``nB``), where the flow's ``-no_insertion_delay`` left the ungated ``pose.gyro_ready`` 233.6 ps early (``nA``). The flow now builds the tree with the estimate.
 
 The balanced tree clocks each gate early by the delay of its branch, about 200 ps for a register gate and more for a unit gate, and in ``nB`` 951 endpoints missed setup before repair (TNS -77.4 ns). By class, at their causes:
@@ -85,6 +118,52 @@ Clock slew had two causes, each traced on the database:
 
 - Each SRAM's own gate, an ICGx1, drove the SRAM's 25 fF clock pin directly: 233 ps. ``cts_pre.tcl`` upsizes these gates to ICGx4, which left 62 ps (``nC``).
 - The packer's input buffer entries spread each gate's registers over about 45 um, and the tree builder drove them from leaf buffers up to 42 um away (102 ps on 271 pins). A smaller clustering diameter (``nC``) changed nothing, since the builder fell back to an 84 um diameter on those nets. Splitting each leaf gate whose registers spread more than 30 um into clones (``nD``) took the pins over 60 ps from 323 to 30. It made 459 more clones from 140 gates. It also moved the gyro ingress registers 51 ps late of the mean at SS, and ``packer.frame_done`` 86 ps.
-- The few registers on the free clock (the unit enable registers and the cache's copies of STOP and frame start, from x = 71 to 205 um) shared leaves up to 130 um across: 142.7 ps at ``cache.start_local``. ``cts_post.tcl`` now puts a buffer near every register or SRAM farther than 40 um from its leaf driver (trial ``nE``).
+- The few registers on the free clock (the unit enable registers and the cache's copies of STOP and frame start, from x = 71 to 205 um) shared leaves up to 130 um across: 142.7 ps at ``cache.start_local``. ``cts_post.tcl`` now buffers every register or SRAM farther than a set distance from its leaf driver: 64.2 ps at 40 um (``nE``, with the split by extent), 65.4 ps at 25 um without the split (``nF``). The split by extent is off since then (``HUTIA_GATE_SPAN`` = 0), because it moved 35 port registers over 50 ps.
+- A buffer next to its group adds its delay at the end of the long wire: run ``r3`` clocked ``pose.gyro_ready`` 91.4 ps after the mean. Without a buffer on port registers (``nG``) the skew held but the register's slew was 92.5 ps. The buffer now stands halfway between the driver and the group (``nH``), which leaves ``gyro_ready`` 70.9 ps late at SS and the slew at 62.3 ps at SS. That one register is still open.
 
-Not checked in these trials: slew at TT (the limit's corner), hold before and after repair, power (``scripts/power_ratios``) on the tree, and the routed figures.
+Run r3 to global route
+----------------------
+
+Run ``r3`` took RTL e73f76e from an empty build folder through global routing with the flow of c643903 (leaf buffers next to their groups, as in ``nF``), on 8 threads up to placement and 10 after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - other
+   * - synthesis
+     - about 3 min
+     - 
+     - 
+     - 
+     - 93,306 cells, 17,983 um2
+   * - placement
+     - about 15 min
+     - -104.0 ps (ideal clocks, ``cache.decode_count[1]``)
+     - -11.2 ns
+     - 
+     - 19,487 um2, 56% of the core
+   * - tree and its repair
+     - 17.8 min
+     - -264.4 ps before repair (``pose.unit_gate.icg/ENA``), -80.4 ps after (``pose.row_time[31]``)
+     - -6.32 ns
+     - 317 hold buffers
+     - 24 gates split into 90 clones, 179 leaf buffers
+   * - global route and its repair
+     - 16.5 min
+     - -105.9 ps with the SDC read again on the global route's parasitics, -90.4 ps after repair
+     - -9.39 ns
+     - +10.0 ps after 494 hold buffers
+     - 0 overflow, 787,246 um, 61% utilization
+
+The tree and global route stages took 18 and 17 minutes, against 76 and 71 minutes on 12 threads in run ``final-6``, because the hold repair no longer meets thousands of endpoints. On the tree stage's database, measured as in the trials (both corners in one session, placement parasitics), port registers stood within 91.4 ps of the mean at SS (only ``pose.gyro_ready`` over 50 ps, see ``nH``) and 45.1 ps at FF, register clock slew reached 70.0 ps at SS (10 pins over 60 ps), and the worst gate enable read -14.5 ps after repair (``cache.prefetch.request_gate``).
+
+The remaining setup misses are not at the clock gates. They are wide sums that the flow maps as long carry chains: the pose unit's row time and release leads (``pose.row_time[31]``, ``pose.release_by_gyro``, -100 to -76 ps after the tree), the multiplier's operand select, and the sampler's ``cr_top``. The run was not taken to detailed routing, since setup is about 90 ps short and the flow's rule is to route only within about 20 ps.
+
+The picture shows the placement density of the global route database (``runs/r3_global_route.png``).
+
+Not checked: slew at TT (the limit's corner; the figures above are at SS), power (``scripts/power_ratios``) on the new clocking, and every routed figure. The flow's SDC reading after detailed routing and in the ECO and final stages has not run yet.

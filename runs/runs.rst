@@ -208,5 +208,23 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - not routed
      - as ``final-6``
+   * - ``cts-r1``
+     - d8526ba, 8fb742f
+     - clock tree, stopped during setup repair
+     - -89.6 after 2,320 iterations (-264 before)
+     - -23.0
+     - not reached
+     - not routed
+     - not routed
+     - 56% utilization of 266.22 x 130.95 um at placement
+   * - ``r3``
+     - e73f76e, c643903
+     - global route
+     - -104.0 at placement (ideal clocks), -80.4 after the tree, -90.4 after global route
+     - -11.2 placement, -6.32 tree, -9.39 global route
+     - +10.0 after global route's repair
+     - 0
+     - not routed
+     - 93,306 cells after synthesis; 56% at placement, 61% after global route
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*.

@@ -4,38 +4,43 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 
 ![Signal and clock wires of hutia_eis, run final-6h](runs/final6h_routed.png)
 
-The design is **not signed off**. Run `final-6h` (RTL of commit 5e48cf3, 12 threads) is run `final-6`, which went from an empty build folder through detailed routing with the flow of f258bc6, followed by the ECO stage of 8a6f572, which adds hold buffers on the routed database, and the final and views stages. `make signoff` built it on a clean clone from `final-6`'s cached routed database and ran the whole `signoff run` in both modes and the project's own checks: `SIGNOFF OPEN`, with slack, clocks and rtl open and every failing item listed in `signoff/pending` (*Hold ECO and make signoff of final-6h*). Hold, routing, DRC, LVS, slew and capacitance, IR drop, power and the project's own checks pass. Two timing misses remain, besides the throughput at 6 degrees of roll:
+The design is **not signed off**, and the current RTL has not been routed yet. Two states are described here:
 
-- Setup misses by 50.4 ps at SS, at the pose unit's clock gate enables from `gyro_valid`.
-- Port skew (162.9 ps at SS) and clock slew (97.9 ps at TT) fail. The tree balances clock gate pins as plain sinks, so each gate above a register delays it by 100 to 125 ps, and the port registers of the cache and the pose unit fall on both sides of the mean (*Clock arrival by gate depth*). The setup miss has the same cause.
+- The last routed run, `final-6h` (RTL of commit 5e48cf3, flow of f258bc6 with the ECO stage of 8a6f572, 12 threads), went through `make signoff` to `SIGNOFF OPEN`: hold, routing, DRC, LVS, slew and capacitance, IR drop, power and the project's own checks passed, and setup (-50.4 ps at SS, at the pose unit's clock gate enables from `gyro_valid`), port skew (162.9 ps at SS) and clock slew (97.9 ps at TT) failed, with the throughput at 6 degrees of roll and sign-off's rtl check open (*Hold ECO and make signoff of final-6h*). The picture is that run's final database.
+- The clocking revision since then (*hutia-eis design plan*, Clock gating and Port registers, reviewed as the *Clocking revision* of *hutia-eis plan review*) registers every AXI4, AXI4-Stream and gyro port at the edge, takes every clock gate enable from registered state and none from a port input, gives each SRAM a clock gate of its own, and lets the tree builder balance the gate depths. Its RTL (commit e73f76e) passes the bench, coverage and mutants bit-exact against the unchanged model, reaches 1895 and 1330 pixels per 1000 cycles at 4K120 and at 6 degrees of roll, and passes sign-off's rtl check on its scan netlist, so the two `tool:` rows of that check are gone. Run `r3` took it through global routing: no overflow, hold repaired, setup 90.4 ps short at SS on wide sums in the pose unit and the sampler, which are the next work (*Clock tree of the clocking revision*).
 
-Sign-off's rtl check finds 2,221 registers and the SRAM clock pins different from the RTL. That traces to the check itself, which does not match the copy of the cache unit's clock gate that clocks each SRAM (*SRAM clock gates and the rtl check*), so the item stands as a fault of the command and `scripts/sram_clock_gates` stands in. The picture shows the signal and clock wires of the final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+![Signal and clock wires of hutia_eis, run final-6h](runs/final6h_routed.png)
 
-The RTL is frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze): the placed area of 18,824 um2 at 54% utilization in a 2:1 rectangle gives the 264.0 x 132.0 um core outline.
+The picture shows the signal and clock wires of `final-6h`'s final database, drawn by `scripts/layout_picture.tcl`. The run records in `runs/` list every run, failed ones too.
+
+The RTL was frozen at the content of `rtl/` in commit 5e48cf3 (*hutia-eis design plan*, section RTL freeze), and the outline was fixed from its placed area of 18,824 um2 at 54% utilization: a 2:1 die of 270.54 x 135.27 um with a core of 266.22 x 130.95 um. Every RTL change since then names the report line that called for it. The revision places at 56% of that core.
 
 ## Targets and results
 
-Every figure below is from run `final-6h` (RTL 5e48cf3, `final-6`'s flow of f258bc6 through detailed routing, then 8a6f572) unless the row names another run.
+The routed column is run `final-6h` (RTL 5e48cf3); the column of the current RTL gives what has been measured on commit e73f76e (bench, rtl check) and in run `r3` (flow of c643903, to global routing) or the tree-only trials named.
 
-| target | specification | measured | check |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func mode: WNS -50.4 ps at SS (154 of 35,491 endpoints, -3.26 ns in all), +76.3 ps at TT, +137.9 ps at FF; shift mode: +688 ps at SS; the flow's own report after the ECO, with the port budgets of the tree stage: -31.35 ps, -0.606 ns | `signoff run` |
-| hold | met at SS and FF | func and shift mode: +17.7 ps at SS, +12.0 ps at TT, +4.84 ps at FF, after 91 hold buffers in the ECO (`final-6` without them: -3.65 ps at FF on 35 endpoints) | `signoff run` |
-| 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`) | bench on RTL, commit 4707937 |
-| throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`), pending | bench on RTL, commit 4707937 |
-| standard cells | about 50,000 (estimate) | 87,915 after synthesis; 102,035 on the final database (fill, taps and macros not counted) | `signoff run` |
-| utilization | 54% | 54% of a 264.06 x 132.03 um core after placement; 59.4% on the final database (cells, taps and macros) | `make flow`, `signoff run` |
-| die | | 268.38 x 136.35 um | `signoff run` |
-| SLVT share | at most 35% of cells | 6.52% (6,650 of 102,035 cells), flops all LVT | `scripts/vt_share` |
-| idle power | at most 15% of the 4K120 load | 8.6% on the final netlist with its SPEF (TT), of a 4K120 load of 13.488 mW | `scripts/power_ratios` |
-| 1080p60 power | at most 30% of the 4K120 load | 18.8% on the final netlist with its SPEF (TT) | `scripts/power_ratios` |
-| global route | no overflow | 0 overflow on every layer, 760,345 um (run `final-6`, whose global route `final-6h` shares) | `make flow` |
-| detailed route, DRC, LVS, antennas | clean | router: 0 violations after 5 passes (144 minutes, run `final-6`), and after the ECO route's incremental pass and 4 repair passes (98 minutes); routing check: 0 violations, shorts and opens; DRC: 0 judged markers (42,521 markers of the rules that stock blocks break too are not judged); LVS: pass; antennas not applicable (the kit has no antenna rules), 0 at the router | `signoff run` |
-| static IR drop | at most 2% per rail | 1.31% (9.16 mV) on VDD, 1.15% (8.05 mV) on VSS | `signoff run` |
-| clocks | tree slew at most 60 ps at TT; port registers within 50 ps of the mean | slew 97.9 ps at TT (128 of 17,265 pins); port skew 162.9 ps at SS, 120.7 at TT, 96.7 at FF, pending | `signoff run` |
-| slew and capacitance | Liberty limits | 0.312 ns at SS against 0.32 ns; 12.56 fF at FF against 23.04 fF | `signoff run` |
-| constraints | `signoff run` in both modes | sdc, constrained and exceptions pass | `signoff run` |
-| logic of the final netlist | `signoff run` | equiv, gatesim (24 items), crossings, structure, size and mutants pass; rtl open as a fault of the command (`tool:` rows in `signoff/pending`); `scripts/sram_clock_gates` passes all 8 SRAMs | `signoff run`, `make own-signoff` |
+| target | specification | routed, `final-6h` | current RTL | check |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func mode: WNS -50.4 ps at SS (154 of 35,491 endpoints, -3.26 ns in all), +76.3 ps at TT, +137.9 ps at FF; shift mode: +688 ps at SS | flow's report: -104.0 ps at placement (ideal clocks), -80.4 ps after the tree, -90.4 ps and -9.39 ns after global routing (`r3`) | `signoff run`; flow |
+| hold | met at SS and FF | +17.7 ps at SS, +12.0 ps at TT, +4.84 ps at FF, after 91 hold buffers in the ECO | +10.0 ps after global routing's repair, 811 hold buffers in all (`r3`) | `signoff run`; flow |
+| 4K120 throughput | at least 1245 pixels per 1000 cycles | 1762 (`test=4k120`, RTL 4707937) | 1895 (`test=4k120`) | bench on RTL |
+| throughput at 6 degrees of roll | about 1245 (plan) | 1159 (`test=rotation`) | 1330 (`test=rotation`) | bench on RTL |
+| standard cells | about 50,000 (estimate) | 87,915 after synthesis; 102,035 on the final database | 93,306 after synthesis | `signoff run`; flow |
+| utilization | 54% | 54% of a 264.06 x 132.03 um core after placement; 59.4% on the final database | 56% after placement, 61% after global routing | `make flow` |
+| die | 2:1 rectangle, frozen | 268.38 x 136.35 um (the earlier outline) | 270.54 x 135.27 um (36,596 um2, goal at most 36,650) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of cells | 6.52% (6,650 of 102,035 cells), flops all LVT | not measured | `scripts/vt_share` |
+| idle power | at most 15% of the 4K120 load | 8.6% (TT, final SPEF), of a 4K120 load of 13.488 mW | not measured (pending) | `scripts/power_ratios` |
+| 1080p60 power | at most 30% of the 4K120 load | 18.8% (TT, final SPEF) | not measured (pending) | `scripts/power_ratios` |
+| global route | no overflow | 0 overflow, 760,345 um | 0 overflow, 787,246 um (`r3`) | `make flow` |
+| detailed route, DRC, LVS, antennas | clean | router 0 violations (144 minutes, run `final-6`), ECO route 98 minutes; DRC 0 judged markers; LVS pass; antennas not applicable (no antenna rules in the kit) | not routed | `signoff run` |
+| static IR drop | at most 2% per rail | 1.31% (9.16 mV) on VDD, 1.15% (8.05 mV) on VSS | not measured | `signoff run` |
+| clock slew | at most 60 ps at TT | 97.9 ps (128 of 17,265 pins) | 62.3 ps at SS after the tree (8 pins over 60 ps at SS; TT not measured), trial `nH` | `signoff run`; tree trials |
+| port skew | port registers within 50 ps of the mean | 162.9 ps at SS, 120.7 at TT, 96.7 at FF | 70.9 ps at SS (1 of 353 port registers over 50 ps, `pose.gyro_ready`), 27.2 ps at FF, trial `nH` | `signoff run`; tree trials |
+| slew and capacitance | Liberty limits | 0.312 ns at SS against 0.32 ns; 12.56 fF at FF against 23.04 fF | not measured | `signoff run` |
+| constraints | `signoff run` in both modes | sdc, constrained and exceptions pass | early run passes in CI | `signoff run` |
+| logic | `signoff run` | equiv, gatesim (24 items), crossings, structure, size and mutants pass; rtl failed on the flow's SRAM gate copies | bench, coverage and mutants pass (5 survivors, below); rtl passes on the scan netlist | `signoff run` |
+
+Every open item stands in `signoff/pending` with its figure. The mutant survivors of the last run (`make function` on e73f76e, 28 of 30 and 17 of 20 caught) are: `regs.commit` with `psel && penable` stuck at 1, which only an APB setup phase without its access phase would show, and APB forbids that; `cache.ahead_room` with a bit of its constant inverted, which changes only which rows the read-ahead requests, an order that the cache protocol leaves free; `cache.slot[2].chroma` without its reset, since every frame start clears the tags before the first lookup; and the reset term of the enables of `coord.row_gate` and `cache.track[20].gate`, whose registers have no reset value.
 
 ## Tools
 
@@ -74,10 +79,9 @@ These cover what `signoff` does not measure, each seen to fail on a kept bad inp
 - `scripts/scan_shift_sim`: a shift through every one of the 16 scan chains.
 - `scripts/vt_share`: the SLVT share of cells.
 - `scripts/power_ratios`: idle and 1080p60 power against the 4K120 load.
-- `scripts/sram_clock_gates`: each SRAM clocked by its RTL clock gate or a copy of it with the same clock, enable and test enable. It stands in for sign-off's rtl check of the SRAM clock pins, which does not match a copy of a clock gate whose only load is an SRAM (*SRAM clock gates and the rtl check*).
 - `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains and routing layers.
 
-`make own-signoff` runs the first five on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share`, `own_power_ratios` and `own_sram_clock_gates`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database, where the utilization target (set for placement) is printed and not judged.
+`make own-signoff` runs the first four on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share` and `own_power_ratios`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database, where the utilization target (set for placement) is printed and not judged.
 
 The block is flat, so flat timing across a hierarchy has nothing to add.
 
