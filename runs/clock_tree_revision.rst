@@ -166,4 +166,6 @@ The remaining setup misses are not at the clock gates. They are wide sums that t
 
 The picture shows the placement density of the global route database (``runs/r3_global_route.png``).
 
-Not checked: slew at TT (the limit's corner; the figures above are at SS), power (``scripts/power_ratios``) on the new clocking, and every routed figure. The flow's SDC reading after detailed routing and in the ECO and final stages has not run yet.
+``scripts/power_ratios`` on ``r3``'s global route netlist, without parasitics (so with no wire capacitance) and therefore an estimate that reads low, gave 12.5% of the 4K120 load at idle and 22.5% in 1080p60 (idle 1.781 mW, 4K120 load 14.272 mW at 1895 pixels per 1000 cycles), where ``final-6h`` read 8.6% and 18.8% with its final SPEF. Of the idle standard-cell power, 1.265 mW is the clock network, which now carries the tree builder's balancing buffers on the free clock, about 400 gates and clones whose clock pins toggle while their parents run, and the leaf buffers. With wire capacitance added, idle power may pass the 15% limit, so the idle clock network is the next thing to cut.
+
+Not checked: slew at TT (the limit's corner; the figures above are at SS), power with parasitics, and every routed figure. The flow's SDC reading after detailed routing and in the ECO and final stages has not run yet.

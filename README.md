@@ -7,7 +7,7 @@ hutia-eis is the rolling-shutter stabilization warp engine of a camera SoC. It i
 The design is **not signed off**, and the current RTL has not been routed yet. Two states are described here:
 
 - The last routed run, `final-6h` (RTL of commit 5e48cf3, flow of f258bc6 with the ECO stage of 8a6f572, 12 threads), went through `make signoff` to `SIGNOFF OPEN`: hold, routing, DRC, LVS, slew and capacitance, IR drop, power and the project's own checks passed, and setup (-50.4 ps at SS, at the pose unit's clock gate enables from `gyro_valid`), port skew (162.9 ps at SS) and clock slew (97.9 ps at TT) failed, with the throughput at 6 degrees of roll and sign-off's rtl check open (*Hold ECO and make signoff of final-6h*). The picture is that run's final database.
-- The clocking revision since then (*hutia-eis design plan*, Clock gating and Port registers, reviewed as the *Clocking revision* of *hutia-eis plan review*) registers every AXI4, AXI4-Stream and gyro port at the edge, takes every clock gate enable from registered state and none from a port input, gives each SRAM a clock gate of its own, and lets the tree builder balance the gate depths. Its RTL (commit e73f76e) passes the bench, coverage and mutants bit-exact against the unchanged model, reaches 1895 and 1330 pixels per 1000 cycles at 4K120 and at 6 degrees of roll, and passes sign-off's rtl check on its scan netlist, so the two `tool:` rows of that check are gone. Run `r3` took it through global routing: no overflow, hold repaired, setup 90.4 ps short at SS on wide sums in the pose unit and the sampler, which are the next work (*Clock tree of the clocking revision*).
+- The clocking revision since then (*hutia-eis design plan*, Clock gating and Port registers, reviewed as the *Clocking revision* of *hutia-eis plan review*) registers every AXI4, AXI4-Stream and gyro port at the edge, takes every clock gate enable from registered state and none from a port input, gives each SRAM a clock gate of its own, and lets the tree builder balance the gate depths. Its RTL (commit e73f76e) passes the bench, coverage and mutants bit-exact against the unchanged model, reaches 1895 and 1330 pixels per 1000 cycles at 4K120 and at 6 degrees of roll, and passes sign-off's rtl check on its scan netlist, so the two `tool:` rows of that check are gone. Run `r3` took it through global routing: no overflow, hold repaired, setup 90.4 ps short at SS on wide sums in the pose unit and the sampler, which are the next work (*Clock tree of the clocking revision*). The placed utilization, 56.0% of the frozen core, is at the edge of the floorplan check's band around the specification's 54%: a pipelining of those sums (branch history 69bb1ff to ce8a10d) placed at 56.2% and was backed out until area is recovered elsewhere.
 
 ![Signal and clock wires of hutia_eis, run final-6h](runs/final6h_routed.png)
 
@@ -29,8 +29,8 @@ The routed column is run `final-6h` (RTL 5e48cf3); the column of the current RTL
 | utilization | 54% | 54% of a 264.06 x 132.03 um core after placement; 59.4% on the final database | 56% after placement, 61% after global routing | `make flow` |
 | die | 2:1 rectangle, frozen | 268.38 x 136.35 um (the earlier outline) | 270.54 x 135.27 um (36,596 um2, goal at most 36,650) | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 35% of cells | 6.52% (6,650 of 102,035 cells), flops all LVT | not measured | `scripts/vt_share` |
-| idle power | at most 15% of the 4K120 load | 8.6% (TT, final SPEF), of a 4K120 load of 13.488 mW | not measured (pending) | `scripts/power_ratios` |
-| 1080p60 power | at most 30% of the 4K120 load | 18.8% (TT, final SPEF) | not measured (pending) | `scripts/power_ratios` |
+| idle power | at most 15% of the 4K120 load | 8.6% (TT, final SPEF), of a 4K120 load of 13.488 mW | 12.5% on `r3`'s global route netlist without wire capacitance, an estimate that reads low (pending) | `scripts/power_ratios` |
+| 1080p60 power | at most 30% of the 4K120 load | 18.8% (TT, final SPEF) | 22.5% on the same netlist, without wire capacitance (pending) | `scripts/power_ratios` |
 | global route | no overflow | 0 overflow, 760,345 um | 0 overflow, 787,246 um (`r3`) | `make flow` |
 | detailed route, DRC, LVS, antennas | clean | router 0 violations (144 minutes, run `final-6`), ECO route 98 minutes; DRC 0 judged markers; LVS pass; antennas not applicable (no antenna rules in the kit) | not routed | `signoff run` |
 | static IR drop | at most 2% per rail | 1.31% (9.16 mV) on VDD, 1.15% (8.05 mV) on VSS | not measured | `signoff run` |
