@@ -3,7 +3,7 @@ Clock tree of the clocking revision
 
 Run ``final-6h`` missed port skew (162.9 ps at SS against 50) and clock slew (97.9 ps at TT against 60), and its setup miss (-50.4 ps) ended at a pose unit gate enable fed by ``gyro_valid``. The clocking revision of the plan (Clock gating, Port registers) registers every AXI, AXI4-Stream and gyro port at the edge, takes every clock gate enable from registered state and never from a port input, gives each SRAM its own gate in ``hutia_sram``, and lets the tree builder balance the gate depths with its own insertion delay estimate.
 
-We judged the tree at the tree stage, without the stage's repair, on placed databases of the new outline (270.54 x 135.27 um). Each trial copies the placed database, builds the tree with the flow's ``cts_pre.tcl`` and ``cts_post.tcl`` up to the point where the SDC is read again, and then measures in one session with both corners loaded: the clock arrival at every register by sign-off's own measure (``::clock_arrival::latencies`` of the sign-off SDC helper, the mean of early and late arrival), the deviation of each port register from the mean of all registers of ``clk``, the slew at every register clock pin, and setup at every clock gate enable before repair. Port registers are the registers that an input port reaches or that reach an output port, scan and clock ports aside. The slew figures here are at SS, where sign-off's limit is at TT, so they are pessimistic.
+We judged the tree at the tree stage, without the stage's repair, on placed databases of the new outline (270.54 x 135.27 um). Each trial, run by a scratch script that is not in the repository, copies the placed database, builds the tree with the flow's ``cts_pre.tcl`` and ``cts_post.tcl`` up to the point where the SDC is read again, and then measures in one session with both corners loaded: the clock arrival at every register by sign-off's own measure (``::clock_arrival::latencies`` of the sign-off SDC helper, the mean of early and late arrival), the deviation of each port register from the mean of all registers of ``clk``, the slew at every register clock pin, and setup at every clock gate enable before repair. Port registers are the registers that an input port reaches or that reach an output port, scan and clock ports aside. The slew figures here are at SS, where sign-off's limit is at TT, so they are pessimistic.
 
 Trials
 ------
