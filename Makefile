@@ -160,9 +160,10 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	touch $@
 
-# Timing ECO on the routed database with its extracted parasitics: hold
-# buffers and their routing (flow/eco_hold.tcl), then setup by Vt swap and
-# fill (flow/eco.tcl writes the fill stage's database)
+# Timing ECO on the routed database with its extracted parasitics: setup
+# sizing and hold buffers, with only their nets routed again
+# (flow/eco_hold.tcl), then setup by Vt swap and fill (flow/eco.tcl writes
+# the fill stage's database)
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	$(call stage,eco final views)
 	$(ORFS) run ECO_DATABASE=5_2_route RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_parasitics
@@ -245,6 +246,10 @@ test-check-floorplan:
 	grep -F "south pin 0 is m_axis_tdata[1]" $(FLOW_WORK)/bad_layout.log
 	grep -F "not MY R0" $(FLOW_WORK)/bad_layout.log
 	grep -F "die aspect" $(FLOW_WORK)/bad_layout.log
+	GOOD_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_WORK)/dense_layout.odb $(OPENROAD) tests/cases/floorplan_dense.tcl
+	! CHECK_ODB=$(FLOW_WORK)/dense_layout.odb CHECK_CONFIG=$(CONFIG) \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/dense_layout.log 2>&1
+	grep -F "FAIL utilization" $(FLOW_WORK)/dense_layout.log
 
 # The placement gate must reject a name that matches nothing and a damaged
 # copy of the placed database.

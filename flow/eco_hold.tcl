@@ -19,9 +19,44 @@ foreach corner $::env(CORNERS) {
 }
 
 puts "eco_hold.tcl: before the ECO"
+report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
 puts "eco_hold.tcl: [sta::endpoint_violation_count min] hold endpoints below 0"
+
+# LAYOUT BEFORE
+# Each cell's master and origin, and each net's pins, so that the nets whose
+# pins changed or moved are found after the edits.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+set nets_before [dict create]
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set nets_before [$net getName] [net_pins $net]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+  }
+}
+
+global_route -start_incremental
 
 # HOLD TARGETS
 # Every endpoint within the margin of a hold miss at either corner gets one
@@ -60,20 +95,21 @@ foreach candidate $candidates {
 }
 puts "eco_hold.tcl: [llength $targets] of [llength $candidates] endpoints get a buffer"
 
-# BUFFERS
-set existing [dict create]
+# LEGALIZATION
+# Every cell placed before the ECO is locked, so only the new buffers move.
+# The detailed placer runs once before the buffers go in, since
+# insert_buffer asks it for a legal position and stops with a floating point
+# exception while its grid is not built.
+remove_fillers
+set locked {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [$inst getLocation]
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
 
-global_route -start_incremental
 set index 0
 foreach pin $targets {
   insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
@@ -81,43 +117,64 @@ foreach pin $targets {
   incr index
 }
 
-# LEGALIZATION
-# Every cell placed before the ECO is locked, so only the new buffers move.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
+set added 0
 set moved 0
-dict for {name location} $existing {
-  if {[[$block findInst $name] getLocation] ne $location} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
     incr moved
   }
 }
+puts "eco_hold.tcl: $added cells added"
 if {$moved > 0} {
-  error "eco_hold.tcl: $moved cells placed before the ECO moved"
+  error "eco_hold.tcl: $moved cells placed before the ECO moved or changed"
 }
 
 # ROUTING
-# Only the nets on the new buffers lose their wires.
+# The nets whose pins changed, or sit on a cell that is new, moved or has
+# another outline, lose their wires. An SLVT twin has the LVT cell's outline
+# and pins, so its nets keep theirs.
+proc same_outline {name_a name_b} {
+  if {$name_a eq $name_b} {
+    return 1
+  }
+  regsub {_ASAP7_75t_(L|SL)$} $name_a {} base_a
+  regsub {_ASAP7_75t_(L|SL)$} $name_b {} base_b
+  return [expr {$base_a eq $base_b}]
+}
+
 set reroute [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master_before x y
+    if {[list $x $y] eq [$inst getOrigin] && [same_outline $master $master_before]} {
+      continue
     }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
   }
 }
 dict for {name net} $reroute {
@@ -129,29 +186,43 @@ dict for {name net} $reroute {
 puts "eco_hold.tcl: [dict size $reroute] nets to route"
 global_route -end_incremental
 
-# The router runs pass by pass (route_common.tcl). The first pass uses the
-# router's incremental rip-up mode, which routes only nets without wires and
-# keeps every other wire as it is, but it still visits and checks the whole
-# die (36 minutes on 12 threads in run final-6h). Later passes are the schedule's rows that rip up only at violations;
-# the rows that rip up every net are left out, since they would reroute the
-# whole block.
-source $::env(HUTIA_FLOW)/route_common.tcl
-route_init $::env(REPORTS_DIR)/5_3_eco_hold_drc.rpt
-
-set incremental [route_schedule_row 0]
-lset incremental 7 3
-set t0 [clock seconds]
-drt::step_dr {*}$incremental
-set violations [detailed_route_num_drvs]
-puts [format "eco_hold.tcl: incremental pass left %d violations in %.1f min" \
-        $violations [expr {([clock seconds] - $t0) / 60.0}]]
-
-for {set i 3} {$i < [route_schedule_length] && $violations > 0} {incr i} {
-  if {[lindex [route_schedule_row $i] 7] != 1} {
-    set violations [route_pass $i]
+# The router keeps the wires of every other net and routes the open ones.
+# It can stop with DRT-1231 (a pin without an access point) on a net that
+# was not touched. That net then loses its wires too and the router runs
+# again, at most five times.
+set drc_report $::env(REPORTS_DIR)/5_3_eco_hold_drc.rpt
+set attempts 0
+while {1} {
+  set t0 [clock seconds]
+  if {![catch {detailed_route -output_drc $drc_report \
+                 -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
+    break
   }
+  incr attempts
+  puts "eco_hold.tcl: router stopped: $message"
+  if {$attempts > 5 || ![regexp {DRT-1231} $message]} {
+    error "eco_hold.tcl: detailed routing failed"
+  }
+  set freed 0
+  foreach word [regexp -all -inline {[^\s]+} $message] {
+    set word [string trim $word ".,;:()'\""]
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  if {$freed == 0} {
+    error "eco_hold.tcl: no net named in the router's message"
+  }
+  puts "eco_hold.tcl: $freed more nets lose their wires"
 }
-drt::step_end
+set violations [detailed_route_num_drvs]
+puts [format "eco_hold.tcl: routed with %d violations left in %.1f min" \
+        $violations [expr {([clock seconds] - $t0) / 60.0}]]
 if {$violations > 0} {
   error "eco_hold.tcl: $violations routing violations after the ECO route"
 }
@@ -165,7 +236,11 @@ dict for {name before} $wires_before {
   if {[dict exists $reroute $name]} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
   if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $before} {
     incr changed
   }

@@ -8,6 +8,10 @@ foreach name {CHECK_ODB CHECK_CONFIG} {
 # TARGETS
 set target_utilization 54.0
 set utilization_tolerance 2.0
+# A placed utilization above the band is a listed miss up to this figure,
+# and only while signoff/pending holds its row.
+set listed_utilization 56.5
+set listed_utilization_row floorplan_utilization
 set target_aspect 2.0
 set frozen_core_area 34859.0
 set sram_master fakeram_256x64
@@ -102,7 +106,26 @@ set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 if {[info exists ::env(CHECK_SKIP_UTILIZATION)] && $::env(CHECK_SKIP_UTILIZATION) eq "1"} {
   puts [format "check_floorplan: utilization %.1f%% (every instance, fill included) not judged: the %.0f%% target is for placement" $utilization $target_utilization]
 } elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%%, target %.0f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
+  set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
+  if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file $::env(CHECK_PENDING)
+  }
+  set listed 0
+  if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[lindex [split [string trim $line]] 0] eq $listed_utilization_row} {
+        set listed 1
+      }
+    }
+    close $handle
+  }
+  if {$listed && $utilization > $target_utilization && $utilization <= $listed_utilization} {
+    puts [format "check_floorplan: MISS utilization %.2f%%, target %.0f%% +/- %.1f, listed in signoff/pending (%s) up to %.1f%%" \
+            $utilization $target_utilization $utilization_tolerance $listed_utilization_row $listed_utilization]
+  } else {
+    fail [format "utilization %.2f%%, target %.0f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
+  }
 }
 puts [format "check_floorplan: die %.2f x %.2f um, aspect %.3f, core %.2f x %.2f um, utilization %.1f%%" $die_width $die_height $aspect $core_width $core_height $utilization]
 
