@@ -41,17 +41,15 @@ module hutia_sampler (
   );
 
   // HORIZONTAL STAGE
-  // top = p00 * 32 + (p01 - p00) fx, taken modulo 2^15. The result fits in
-  // 15 bits, so the wrapped difference still gives the exact value.
-  logic [14:0] cb_top_delta;
-  logic [14:0] cb_bottom_delta;
-  logic [14:0] cr_top_delta;
-  logic [14:0] cr_bottom_delta;
-
-  assign cb_top_delta    = {5'b0, in_cb[1]} - {5'b0, in_cb[0]};
-  assign cb_bottom_delta = {5'b0, in_cb[3]} - {5'b0, in_cb[2]};
-  assign cr_top_delta    = {5'b0, in_cr[1]} - {5'b0, in_cr[0]};
-  assign cr_bottom_delta = {5'b0, in_cr[3]} - {5'b0, in_cr[2]};
+  // p0 (32 - fx) + p1 fx is summed as p0 plus, for each bit of fx, p1 or p0
+  // shifted by the bit's place. The taps go into the adder tree through a
+  // select, without the difference p1 - p0 and its carry chain in front.
+  function automatic logic [14:0] blend(input logic [9:0] first, input logic [9:0] second,
+                                        input logic [4:0] fraction);
+    blend = {5'b0, first};
+    for (int bit_index = 0; bit_index < 5; bit_index++)
+      blend = blend + (15'(fraction[bit_index] ? second : first) << bit_index);
+  endfunction
 
   logic [14:0] cb_top;                  // p00 (32 - fx) + p01 fx
   logic [14:0] cb_bottom;               // p10 (32 - fx) + p11 fx
@@ -61,10 +59,10 @@ module hutia_sampler (
   logic [4:0]  fraction_y;
 
   always_ff @(posedge stage1_clk) begin
-    cb_top     <= {in_cb[0], 5'b0} + cb_top_delta * {10'b0, in_fx};
-    cb_bottom  <= {in_cb[2], 5'b0} + cb_bottom_delta * {10'b0, in_fx};
-    cr_top     <= {in_cr[0], 5'b0} + cr_top_delta * {10'b0, in_fx};
-    cr_bottom  <= {in_cr[2], 5'b0} + cr_bottom_delta * {10'b0, in_fx};
+    cb_top     <= blend(in_cb[0], in_cb[1], in_fx);
+    cb_bottom  <= blend(in_cb[2], in_cb[3], in_fx);
+    cr_top     <= blend(in_cr[0], in_cr[1], in_fx);
+    cr_bottom  <= blend(in_cr[2], in_cr[3], in_fx);
     weight_y   <= 6'd32 - {1'b0, in_fy};
     fraction_y <= in_fy;
   end
