@@ -165,6 +165,7 @@ module hutia_pose
   logic        rows_done;
   logic [11:0] luma_row;
   logic [31:0] row_time;                   // 16.16
+  logic [15:0] row_limit;                  // t_int + MARGIN
   logic        frame_miss;
   logic        frame_timeout;
   logic        frame_read_error;
@@ -172,6 +173,12 @@ module hutia_pose
   logic        release_by_gyro;
   logic        release_by_time;
   logic        release_fresh;
+  logic        release_event;
+  logic        gyro_due;
+  logic        time_due;
+  logic        release_due;
+  logic        release_waiting;             // one cycle after a release event
+  logic        release_settling;            // two cycles after
 
   logic        have_sample;
   logic [5:0]  history_count;
@@ -229,16 +236,17 @@ module hutia_pose
     end
   end
 
-  assign dt = have_sample ? sample_ts - newest_ts : 16'd0;
-
   // A sample handshake still wins over a row that has just become ready,
   // because gyro_ready is decided a cycle ahead and a row waits for it to fall.
+  // In the last cycle before the release flags are valid again, the release
+  // is taken from the registered leads instead, so a sample never passes a
+  // row that the flags are about to release.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       gyro_ready <= 1'b0;
       ready_last <= 1'b0;
     end else begin
-      gyro_ready <= state_next == S_IDLE && !row_pending && !accept;
+      gyro_ready <= state_next == S_IDLE && !row_pending && !accept && !(release_settling && release_due);
       ready_last <= gyro_ready;
     end
   end
@@ -265,7 +273,9 @@ module hutia_pose
   // UNIT CLOCK GATE
   // A released row first shows on the free release flags. It starts a cycle
   // later, once gyro_ready has fallen, and the unit enable rises in that
-  // same cycle, so a starting row always finds the unit gate open.
+  // same cycle, so a starting row always finds the unit gate open. A row
+  // that shows when the flags become valid again starts at once, because
+  // gyro_ready has fallen on the leads, which open the gate for it too.
   logic unit_enable;
   logic unit_clk;
 
@@ -274,7 +284,7 @@ module hutia_pose
       unit_enable <= 1'b0;
     else
       unit_enable <= state_next != S_IDLE || state == S_EMIT || row_valid || row_pending
-                     || frame_start || frame_done || read_error;
+                     || (release_settling && release_due) || frame_start || frame_done || read_error;
   end
 
   hutia_clock_gate unit_gate (
@@ -463,25 +473,38 @@ module hutia_pose
   end
 
   // ROW RELEASE
-  // The flags are registered, so they are ignored for one cycle after the
-  // row time or the newest timestamp changes.
+  // The leads are registered and compared in the next cycle, so the flags
+  // are ignored for two cycles after the row time or the newest timestamp
+  // changes.
   logic [15:0] gyro_lead;
   logic [15:0] local_lead;
 
-  assign gyro_lead = newest_ts - row_time[31:16] - configuration.margin;
-  assign local_lead = local_time - row_time[31:16] - configuration.margin;
+  assign release_event = start_event || push || (state == S_EMIT && !row_chroma);
+
+  always_ff @(posedge clk) begin
+    gyro_lead <= newest_ts - row_limit;
+    local_lead <= local_time - row_limit;
+  end
+
+  assign gyro_due = have_sample && !gyro_lead[15] && gyro_lead != '0;
+  assign time_due = timed_out && !local_lead[15] && local_lead != '0;
+  assign release_due = busy && !rows_done && !stop && !row_valid && (gyro_due || time_due);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       release_by_gyro <= 1'b0;
       release_by_time <= 1'b0;
-      release_fresh <= 1'b0;
+      release_waiting <= 1'b0;
+      release_settling <= 1'b0;
     end else begin
-      release_by_gyro <= have_sample && !gyro_lead[15] && gyro_lead != '0;
-      release_by_time <= timed_out && !local_lead[15] && local_lead != '0;
-      release_fresh <= !(start_event || push || (state == S_EMIT && !row_chroma));
+      release_by_gyro <= gyro_due;
+      release_by_time <= time_due;
+      release_waiting <= release_event;
+      release_settling <= release_waiting;
     end
   end
+
+  assign release_fresh = !release_waiting && !release_settling;
 
   // FRAME CONTROL
   always_ff @(posedge frame_clk) begin
@@ -526,13 +549,38 @@ module hutia_pose
     end
   end
 
+  // NEXT ROW TIME
+  // The next row time and its release limit are added ahead, the upper half
+  // for both carries out of the lower half. frame_clk runs in the cycle
+  // before every S_EMIT (start_row or a program step), and the row time does
+  // not change between that cycle and S_EMIT, so the sums are current when
+  // they load. The configuration only changes between frames, so the limit
+  // step taken at the frame start holds for the whole frame.
+  logic [15:0] limit_step;                 // upper half of TLINE + MARGIN
+  logic [16:0] next_time_low;
+  logic [15:0] next_time_high;
+  logic [15:0] next_time_carry;
+  logic [15:0] next_limit;
+  logic [15:0] next_limit_carry;
+
+  always_ff @(posedge frame_clk) begin
+    limit_step <= configuration.tline[31:16] + configuration.margin;
+    next_time_low <= {1'b0, row_time[15:0]} + {1'b0, configuration.tline[15:0]};
+    next_time_high <= row_time[31:16] + configuration.tline[31:16];
+    next_time_carry <= row_time[31:16] + configuration.tline[31:16] + 16'd1;
+    next_limit <= row_time[31:16] + limit_step;
+    next_limit_carry <= row_time[31:16] + limit_step + 16'd1;
+  end
+
   always_ff @(posedge frame_clk) begin
     if (start_event) begin
       luma_row <= '0;
       row_time <= configuration.t0;
+      row_limit <= configuration.t0[31:16] + configuration.margin;
     end else if (state == S_EMIT && !row_chroma) begin
       luma_row <= luma_row + 1'b1;
-      row_time <= row_time + configuration.tline;
+      row_time <= {next_time_low[16] ? next_time_carry : next_time_high, next_time_low[15:0]};
+      row_limit <= next_time_low[16] ? next_limit_carry : next_limit;
     end
   end
 
@@ -568,6 +616,7 @@ module hutia_pose
   logic [111:0] history [DEPTH];
   logic [15:0]  scan_ts;
   logic [23:0]  scan_q [4];
+  logic [23:0]  behind_q [4];              // the entry behind the port
 
   always_ff @(posedge history_clk) begin
     history[0] <= push ? {sample_ts, q[0], q[1], q[2], q[3]} : history[DEPTH-1];
@@ -592,6 +641,11 @@ module hutia_pose
   assign scan_q[1] = history[DEPTH-1][71:48];
   assign scan_q[2] = history[DEPTH-1][47:24];
   assign scan_q[3] = history[DEPTH-1][23:0];
+
+  assign behind_q[0] = history[DEPTH-2][95:72];
+  assign behind_q[1] = history[DEPTH-2][71:48];
+  assign behind_q[2] = history[DEPTH-2][47:24];
+  assign behind_q[3] = history[DEPTH-2][23:0];
 
   // ROW SCAN
   // Step s shows entry 31 - s, which holds a sample when it is below the count.
@@ -726,6 +780,12 @@ module hutia_pose
   logic [23:0] h [3];
 
   assign write_dest = dest_t'(state == S_PROGRAM ? write_op.dest : D_NONE);
+
+  // The time step is registered in the arrival cycle, a cycle before step 0
+  // reads it.
+  always_ff @(posedge datapath_clk) begin
+    dt <= have_sample ? sample_ts - newest_ts : 16'd0;
+  end
 
   always_comb begin
     case (issue_op.a)
@@ -866,6 +926,9 @@ module hutia_pose
 
   // QUATERNION REGISTERS
   // e_c = sat(q_b - q_a) is parked in p until the interpolation overwrites it.
+  // The difference is formed a cycle ahead from the entry behind the port and
+  // the entry at it. b is only captured right after a hit on a, so a is the
+  // entry that has just left the port and the difference is already current.
   for (genvar c = 0; c < 4; c++) begin : gen_component
     logic [24:0] error;
     logic        p_write;
@@ -882,7 +945,10 @@ module hutia_pose
     assign q[c] = q_reg;
     assign row_q[c] = row_reg;
 
-    assign error = {scan_q[c][23], scan_q[c]} - {row_q[c][23], row_q[c]};
+    always_ff @(posedge datapath_clk) begin
+      error <= {behind_q[c][23], behind_q[c]} - {scan_q[c][23], scan_q[c]};
+    end
+
     assign p_write = write_dest == dest_t'(4'(D_P_W) + 4'(c));
     assign q_write = write_dest == dest_t'(4'(D_Q_W) + 4'(c)) && !row_mode;
     assign row_write = write_dest == dest_t'(4'(D_Q_W) + 4'(c)) && row_mode;

@@ -162,7 +162,10 @@ module hutia_pose_tb;
                              || dut.gen_component[0].row_gate.enable || dut.gen_component[1].row_gate.enable
                              || dut.gen_component[2].row_gate.enable || dut.gen_component[3].row_gate.enable;
   assign control_changes = dut.state_next != dut.state || dut.state == dut.S_EMIT || (row_valid && row_ready);
+  // A row that the registered leads release while the flags settle counts as
+  // pending, as the flags would show it a cycle later.
   assign unit_has_work = dut.state != dut.S_IDLE || row_valid || dut.row_pending || dut.ingress_valid
+                         || (dut.release_settling && dut.release_due)
                          || frame_start || frame_done || read_error
                          || dut.start_event || dut.done_event || dut.error_event;
 
