@@ -555,7 +555,9 @@ module hutia_pose
   // before every S_EMIT (start_row or a program step), and the row time does
   // not change between that cycle and S_EMIT, so the sums are current when
   // they load. The configuration only changes between frames, so the limit
-  // step taken at the frame start holds for the whole frame.
+  // step taken at the frame start holds for the whole frame. The carry into
+  // the upper half enters as a low bit of ones, so each sum is a single
+  // two-operand add.
   logic [15:0] limit_step;                 // upper half of TLINE + MARGIN
   logic [16:0] next_time_low;
   logic [15:0] next_time_high;
@@ -567,9 +569,9 @@ module hutia_pose
     limit_step <= configuration.tline[31:16] + configuration.margin;
     next_time_low <= {1'b0, row_time[15:0]} + {1'b0, configuration.tline[15:0]};
     next_time_high <= row_time[31:16] + configuration.tline[31:16];
-    next_time_carry <= row_time[31:16] + configuration.tline[31:16] + 16'd1;
+    next_time_carry <= 16'(({row_time[31:16], 1'b1} + {configuration.tline[31:16], 1'b1}) >> 1);
     next_limit <= row_time[31:16] + limit_step;
-    next_limit_carry <= row_time[31:16] + limit_step + 16'd1;
+    next_limit_carry <= 16'(({row_time[31:16], 1'b1} + {limit_step, 1'b1}) >> 1);
   end
 
   always_ff @(posedge frame_clk) begin
