@@ -475,13 +475,22 @@ module hutia_pose
   // ROW RELEASE
   // The leads are registered and compared in the next cycle, so the flags
   // are ignored for two cycles after the row time or the newest timestamp
-  // changes.
+  // changes. The leads only load during a frame, and the first frame cycle
+  // is one of those two.
   logic [15:0] gyro_lead;
   logic [15:0] local_lead;
+  logic        lead_clk;
 
   assign release_event = start_event || push || (state == S_EMIT && !row_chroma);
 
-  always_ff @(posedge clk) begin
+  hutia_clock_gate lead_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(scan_en),
+    .gated_clk  (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
     gyro_lead <= newest_ts - row_limit;
     local_lead <= local_time - row_limit;
   end
