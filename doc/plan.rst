@@ -274,7 +274,7 @@ Clock gating
 
 ``clk`` is gated in two levels. Each large unit (pose unit, homography unit, coordinate generator, source cache, packer) has a unit gate on ``clk``, and every register bank of the unit sits behind a register gate under it, so almost every register is two gates deep. A unit gate is on while its unit has work or holds data: while a frame runs for the units that only work in a frame, and while a sample is taken or integrated for the pose unit. Idle power is then the free clock trunk, the pose unit's timers and the APB registers.
 
-Some registers stay nearer the root: the unit enable registers, the reset synchronizers, the handshake registers of the ports, the gyro ingress register (on a gate of its own, enabled by ``gyro_ready``), the pose unit's local time prescaler, local time and gyro timeout counter, which run while idle, the core's copies of STOP and of the frame events, the core side of the configuration and status crossings, the AXI port registers of the cache, and the sampler lanes and the packer's flag delay beside them, whose stages are enabled by their own valid bits. In the synthesized netlist of the RTL with this clocking (merge d8526ba), 53 registers of ``clk`` are ungated, 1,377 are one gate deep (652 of them the core side of the crossings) and 15,081 are two gates deep. The APB registers add 1,270 on ``pclk``, nearly all one gate deep.
+Some registers stay nearer the root: the unit enable registers, the reset synchronizers, the handshake registers of the ports, the gyro ingress register (on a gate of its own, enabled by ``gyro_ready``), the pose unit's local time prescaler, local time and gyro timeout counter, which run while idle, its release leads, whose gate opens while a frame runs, the core's copies of STOP and of the frame events, the core side of the configuration and status crossings, the AXI port registers of the cache, and the sampler lanes and the packer's flag delay beside them, whose stages are enabled by their own valid bits. In the synthesized netlist of the RTL with this clocking (merge d8526ba), 53 registers of ``clk`` are ungated, 1,377 are one gate deep (652 of them the core side of the crossings) and 15,081 are two gates deep. The APB registers add 1,270 on ``pclk``, nearly all one gate deep.
 
 The tree balances the depths: each gate's clock pin is placed early by the delay of the gate and the tree below it, so that every register of ``clk`` is clocked at about the same time, wherever it hangs. Port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port path within 50 ps of it, so the balance is what the port budgets rest on. Two rules follow for the enables:
 
