@@ -172,6 +172,8 @@ Pose unit
 
 Gyro samples arrive on the core clock. One pipelined 24 x 24 multiplier serves integration, interpolation and renormalization, and ``gyro_ready`` is low while it is busy with a row. A 16-by-32 restoring divider forms alpha. The 32-entry history covers 3.9 ms at 8 kHz. The unit releases rows in output order, and hands the homography unit a row job: row index, chroma flag, first and last flags of the frame, and the row pose. It keeps the pose of the last even luma row for the chroma row that follows.
 
+The release is decided from registers. The next row time and its limit t_int + MARGIN are added a row ahead in 16-bit halves, the leads ts_newest - limit and local time - limit are registered, and the release flags follow a cycle later, so the flags are ignored for two cycles after the row time or the newest timestamp changes. In the same way the time step of a sample and the difference q_b - q_a of the two bracketing entries are registered a cycle before the multiplier reads them. These stages took the unit's setup misses at the slow corner (up to 101 ps after the tree in run ``r4``) out of the worst paths (run ``p1``).
+
 The history depth follows from the release margin. A row reaches source rows up to about W/2 x sin(roll) below its own, which at 1080p and 10 degrees is 167 rows or 2.57 ms of readout at 15.43 us a line. The margin must cover that plus the ISP's write latency, and the bracketing samples must still be in the history, so the history must span more than the margin. Sixteen entries (1.875 ms) did not, and 32 entries (3.875 ms) do, up to about 1.3 ms of ISP latency at 10 degrees.
 
 Homography unit
