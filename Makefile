@@ -195,7 +195,25 @@ $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	done
 	touch $@
 
-.PHONY: synth floorplan place flow views flow-keys check-place check-floorplan test-check-place test-check-floorplan
+# A few arcs of each Liberty view against the final database at its corner
+# (scripts/liberty_arcs.tcl), each side in a session of its own
+ARCS := $(VIEWS)/liberty_arcs.md
+
+liberty-arcs: $(STAMPS)/views-$(VIEWS_KEY)
+	grep -v '^set_driving_cell ' $(RESULTS)/6_final.sdc > $(VIEWS)/arcs_model.sdc
+	rm -f $(ARCS)
+	for corner in slow fast; do \
+		$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/liberty_arcs.tcl RUN_LOG_NAME_STEM=8_arcs_$$corner \
+			ARCS_SIDE=block ARCS_ODB=$(RESULTS)/6_final.odb ARCS_SDC=$(VIEWS)/arcs_model.sdc \
+			ARCS_SPEF=$(VIEWS)/hutia_eis_$$corner.spef > $(VIEWS)/arcs_block_$$corner.log 2>&1 || exit 1; \
+		ARCS_SIDE=model ARCS_LIB=$(VIEWS)/hutia_eis_$$corner.lib ARCS_NETLIST=$(VIEWS)/hutia_eis.v \
+			sta -no_init -no_splash -exit scripts/liberty_arcs.tcl > $(VIEWS)/arcs_model_$$corner.log 2>&1 || exit 1; \
+		$(PYTHON) scripts/liberty_arcs.py $$corner $(VIEWS)/arcs_block_$$corner.log $(VIEWS)/arcs_model_$$corner.log \
+			| { test $$corner = slow && cat || tail -n +3; } >> $(ARCS) || exit 1; \
+	done
+	cat $(ARCS)
+
+.PHONY: synth floorplan place flow views flow-keys liberty-arcs check-place check-floorplan test-check-place test-check-floorplan
 
 synth: $(STAMPS)/net-$(NET_KEY)
 

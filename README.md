@@ -67,7 +67,7 @@ A clean-checkout run took 17.4 minutes at commit 6733846 and 11.7 minutes at com
 
 Synthesis is the same in both, and its difference is the load. The early run alone takes 2.6 to 2.9 minutes, mostly the shift mode's constraint audit at SS.
 
-Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` puts a buffer in front of every endpoint within 5 ps of a hold miss at SS or FF and routes only the new nets, by one pass of the router's incremental mode and then its repair passes at violations, and stops if a violation is left. `flow/eco.tcl` then swaps cells of the violating setup paths to their SLVT twins and stops if any cell outline or wire changed. Clock skew is not repaired there.
+Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` puts a buffer in front of every endpoint within 5 ps of a hold miss at SS or FF, destroys the wires of the nets whose pins changed, closes the incremental global route and runs the router in its stock mode, which keeps every other wire, and stops if a violation is left. `flow/eco.tcl` then swaps cells of the violating setup paths to their SLVT twins and stops if any cell outline or wire changed. Clock skew is not repaired there.
 
 `make signoff NUM_CORES=12 SIGNOFF_JOBS=8` ran to its end in one go for run `final-6h`, on clean clones of 8a6f572 and then 00e0d7e, with a build folder that held `final-6`'s stages. Their keys matched, so synthesis through detailed routing were not redone. The first redid the ECO, final and views stages and ran the sign-off, whose slack check then failed only on the three hold rows of the pending list that no longer matched a failure, and whose lock check was not applicable in that clone. It stopped before the own checks, a fault of the recipe that 00e0d7e fixed. The second, with the rows removed, redid no stage, ran the sign-off and the own checks (`runs/signoff.csv`) and ended with status 0 after 90 minutes, since every open item is listed. Every stage from an empty build folder in one go has not been run: `final-6` built its stages up to detailed routing from an empty folder in two runs of `make flow`.
 
@@ -79,7 +79,7 @@ These cover what `signoff` does not measure, each seen to fail on a kept bad inp
 - `scripts/scan_shift_sim`: a shift through every one of the 16 scan chains.
 - `scripts/vt_share`: the SLVT share of cells.
 - `scripts/power_ratios`: idle and 1080p60 power against the 4K120 load.
-- `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains and routing layers.
+- `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains and routing layers. A placed utilization above 54% +/- 2 passes only as the miss listed in `signoff/pending` (`floorplan_utilization`), up to 56.5%.
 
 `make own-signoff` runs the first four on the final netlist and database under the keys `own_xprop_rtl`, `own_xprop_netlist`, `own_scan_shift`, `own_slvt_share` and `own_power_ratios`; a miss in a check's table counts as open only while its key stands in `signoff/pending`, and a crash or a missing input fails. `make flow` runs the floorplan check on the final database, where the utilization target (set for placement) is printed and not judged.
 
