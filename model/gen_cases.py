@@ -454,6 +454,16 @@ def case_regs():
     cfg = config((192, 16), (192, 8), 300, shift=(-1.4, 0.7), roll=-4.0, t0=fixed(801), tline=fixed(0.5))
     case.frame(cfg)
     case.frame(cfg, write=False)
+
+    # Rows 3 to 7 wait for the samples that arrive while STOP holds the frame.
+    # The samples come 300 cycles apart, so none is waiting when gyro_ready
+    # returns after the previous one.
+    cfg = config((192, 16), (192, 8), 300, shift=(0.9, -0.5), roll=2.5, t0=fixed(813), tline=fixed(1))
+    record = case.frame(cfg, pre=samples([812, 816], delay=20, phase=0.4),
+                        during=samples([820, 824], delay=300, phase=1.8))
+    held = [r for r in case.rows[record["row_start"]:] if r[0] != NO_BOUND]
+    expect(len(held) == 8, "regs frame 3 must hold back luma rows 3 to 7")
+    expect(not record["gyro_timeout"] and not record["history_miss"], "regs frame 3 rows must interpolate")
     return case
 
 

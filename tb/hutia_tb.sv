@@ -687,6 +687,20 @@ module hutia_tb;
     end
   end
 
+  // No row pose can start while STOP holds the core, and gyro_ready may then
+  // fall only in the cycle after a sample was taken. Runs arm the check once
+  // IDLE reads 1.
+  bit   stop_held;
+  logic ready_before;
+  logic taken_before;
+
+  always @(posedge clk) begin
+    if (stop_held && rst_n && ready_before && !taken_before && !gyro_ready)
+      fail("gyro_ready fell while STOP held the core and no sample was taken");
+    ready_before <= gyro_ready;
+    taken_before <= gyro_ready && gyro_valid;
+  end
+
   always @(posedge clk) begin
     if (!rst_n || !reset_seen) begin
       ar_held <= 1'b0;
@@ -1337,6 +1351,28 @@ module hutia_tb;
     wait_not_pending();
     wait_all(20000);
     check_frame(2, 3);
+
+    // samples taken under STOP release the rest of the frame, and gyro_ready
+    // falls only for their integration
+    write_config(3);
+    load_config();
+    send_pre(3);
+    start_frame();
+    expect_frames(3, 3);
+    wait_beats(4 * frame_word(3, F_ROW_BEATS), 10000);
+    apb_write(CTRL, STOP);
+    wait_status(32'h7, 32'h6, 200, "IDLE and BUSY after STOP");
+    stop_held = 1'b1;
+    value = beat_count;
+    send_in(3);
+    wait_gyro();
+    wait_cycles(300);
+    if (beat_count != int'(value))
+      fail("samples under STOP started a row");
+    stop_held = 1'b0;
+    apb_write(CTRL, 32'h0);
+    wait_all(20000);
+    check_frame(3, 4);
   endtask
 
   // SEQUENCE
@@ -1394,6 +1430,9 @@ module hutia_tb;
     quiet_required = 1'b0;
     release_edges = 0;
     ar_held = 1'b0;
+    stop_held = 1'b0;
+    ready_before = 1'b0;
+    taken_before = 1'b0;
     wake_edges = 4;
     wake_gyro = 1'b0;
     apb_reset_edge = 0;
