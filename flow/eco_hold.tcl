@@ -25,6 +25,19 @@ report_worst_slack -min
 report_tns -min
 puts "eco_hold.tcl: [sta::endpoint_violation_count min] hold endpoints below 0"
 
+# HOLD ECO SWITCHED OFF
+# On run p1 the router's first pass over the ECO found 2,852 violations
+# (M1 and M2 metal spacing) on wires that the ECO did not touch, and its
+# second pass repaired 11 of them in 17 minutes, since it does not rip up
+# untouched nets. Until that is traced, the stage writes the routed database
+# unchanged, and the hold misses that routing left stay open.
+set route_hold_buffers 0
+if {!$route_hold_buffers} {
+  puts "eco_hold.tcl: hold ECO switched off, routed database written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_hold.odb
+  exit
+}
+
 # LAYOUT BEFORE
 # Each cell's master and origin, and each net's pins, so that the nets whose
 # pins changed or moved are found after the edits.

@@ -18,6 +18,8 @@ Fix
 
 The pipelining of branch history 69bb1ff to ce8a10d was taken back onto the main line (commits 572b507, 37a2fa3, f95219e and 2f30a88). The plan's Pose unit section describes it. The sampler sums p0 and, for each bit of the fraction, p1 or p0 shifted by the bit's place, with no difference in front. The pose unit registers the release leads from a held row limit and compares them a cycle later, adds the next row time and limit a row ahead in 16-bit halves, and registers the time step and the difference of the bracketing entries a cycle before they are read. The bench, coverage and mutants pass on it (``make function`` at 2f30a88's RTL, 16 of 16 bench items, 1895 and 1330 pixels per 1000 cycles at 4K120 and at 6 degrees as before).
 
+Sign-off's rtl check passed on ``p1``'s scan netlist (``signoff run --only rtl`` in a scratch configuration that points at the netlist and its database): of 55,655 compare points, 2,276 rest on 20,000 random cycles rather than a proof, as the check notes.
+
 Results
 -------
 

@@ -226,5 +226,23 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 0
      - not routed
      - 93,306 cells after synthesis; 56% at placement, 61% after global route
+   * - ``r4``
+     - e73f76e, dfc32f2
+     - detailed route, stopped in its second pass
+     - -103.97 at placement (ideal clocks), -80.40 after the tree, -91.71 after global route
+     - -11.23 placement, -6.15 tree, -14.69 global route
+     - not repaired at the tree (-167.77 left); 554 hold buffers at global route
+     - 0
+     - 25,304 after the router's first pass (21.1 minutes on 12 threads)
+     - 93,306 cells after synthesis; 55.88% at placement, 61% after global route
+   * - ``p1-abc``
+     - 2f30a88, dfc32f2 with ``REMOVE_ABC_BUFFERS = 1``
+     - placement
+     - not judged
+     - not judged
+     - not reached
+     - not routed
+     - not routed
+     - 19,027 um2 after the floorplan stage, 19,566 um2 (56.1%) after global placement
 
 Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*.
