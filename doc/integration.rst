@@ -3,12 +3,12 @@ hutia-eis integration notes
 
 hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-Unless a line names another run, figures are from run ``final-6h``, the last routed database (see the README for what it is and what is open). The clocking of the block is being revised after that run (*hutia-eis design plan*, Clock gating and Port registers), so the clock latency, the port register window and the power figures below will change with the next routed run.
+Unless a line names another run, figures are from run ``p1``, the last routed database, whose views are in ``views/`` (see the README for what it is and what is open).
 
 Outline and pins
 ----------------
 
-- The die is a rectangle twice as wide as tall, 270.54 x 135.27 um, with the core 2.16 um inside each edge (266.22 x 130.95 um). This outline is fixed from the placed area at RTL freeze. Run ``final-6h`` was built on the earlier outline of 268.38 x 136.35 um.
+- The die is a rectangle twice as wide as tall, 270.54 x 135.27 um, with the core 2.16 um inside each edge (266.22 x 130.95 um). This outline is fixed from the placed area at RTL freeze.
 - South edge, west to east: the AXI4-Stream master (``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[1:0]``), then the read address channel (``m_axi_araddr[0]`` to ``[39]``, ``m_axi_arlen``, ``m_axi_arcache``, ``m_axi_arprot``, ``m_axi_arvalid``, ``m_axi_arready``), then the read data channel (``m_axi_rdata[0]`` to ``[127]``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid``, ``m_axi_rready``). That is the NoC bridge's order, each bus LSB first. The 323 pins sit on M5 at a pitch of 0.672 um, centred on the edge, so the NoC bridge can abut the south edge.
 - West edge, south to north: the gyro port, then ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``pclk``, ``presetn``, then the APB4 slave. The gyro port's budget (550 ps) allows for the sensor hub being across the die.
 - Signals use M1 to M7 and pins are on M5 (south) and M4 (west). M8 and M9 carry only the power grid.
@@ -31,8 +31,8 @@ Clocks
      - APB registers, asynchronous to ``clk``
 
 - Every crossing between the two clocks is inside the block and bounded by ``set_max_delay`` of 1 ns in the block's constraints. The chip needs no synchronizer of its own.
-- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``final-6h`` the mean arrival at the registers of ``clk`` was 0.374 ns after the port at SS.
-- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``final-6h`` this window was missed (162.9 ps at SS); the revised clocking puts all port registers at the block's edge on one gate level for this reason. Until a routed run meets it, the budgets below hold only against the mean, and a port register may be clocked up to the figure in the README earlier or later.
+- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``p1`` the mean arrival at the registers of ``clk`` was 0.456 ns after the port at SS, 0.339 ns at TT and 0.273 ns at FF, and at the registers of ``pclk`` 0.211 ns at SS.
+- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``p1`` the window was missed at SS (69.1 ps) and TT (52.8 ps) and met at FF (44.1 ps). The registers outside it are the gyro port's, which are clocked late. Until a run meets it, the budgets below hold only against the mean, and a port register may be clocked up to those figures later.
 
 Port budgets
 ------------
@@ -84,12 +84,12 @@ Supplies and IR drop
 
 - One supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS). The block's supply pins are its M9 straps, which the chip grid connects from above.
 - The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps. The SRAMs' M4 supply pins are reached by a macro grid.
-- Static IR drop was 1.31% (9.16 mV) on VDD and 1.15% (8.05 mV) on VSS in run ``final-6h``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
+- Static IR drop was 1.24% (8.69 mV) on VDD and 1.17% (8.2 mV) on VSS in run ``p1``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
 
 Power
 -----
 
-Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``final-6h``):
+Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``p1``):
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +98,13 @@ Standard-cell power at TT with the final SPEF, from the netlist's activity in ea
      - share of the 4K120 load
      - specification
    * - idle (no frame, gyro integrating at 8 kHz)
-     - 8.6%
+     - 11.3%
      - at most 15%
    * - 1080p60 preview
-     - 18.8%
+     - 21.7%
      - at most 30%
    * - 4K120
-     - 13.488 mW (the load itself)
+     - 16.882 mW (the load itself)
      -
 
 SRAM power is not in these figures. The SRAM model has only a typical Liberty view, so any SRAM power figure, and the 4 mW per SRAM used for the IR drop, is an estimate.
@@ -145,7 +145,9 @@ Views
 
 Each timing model is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the chip level look better than it is.
 
+In run ``p1`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 5.2 ps of it, but the earliest are 15 to 29 ps later at SS and 4 to 15 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs.
+
 What is not signed off
 ----------------------
 
-The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``final-6h`` these were open: setup at SS (-50.4 ps, at the pose unit's clock gate enables from ``gyro_valid``), the port register window (162.9 ps at SS against 50 ps) and clock slew (97.9 ps at TT against 60 ps). The clocking revision in the RTL since then addresses all three and also brings the throughput at 6 degrees of roll to 1330 pixels per 1000 cycles (``test=rotation``, RTL e73f76e), and sign-off's rtl check now passes on its scan netlist, but the revision has not been routed yet. The views of such a block describe its timing as built, misses included.
+The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``p1`` these were open: setup at SS (-14.66 ps on 27 endpoints, from the core's copy of STOP into the cache slots' request enables), hold at FF (-7.36 ps on 6 endpoints inside the block) and the port register window (69.1 ps at SS and 52.8 ps at TT against 50 ps). The views describe the block's timing as built, misses included.

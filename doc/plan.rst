@@ -309,7 +309,7 @@ The standard-cell power at idle (no frame, gyro integrating) must be at most 15%
 Floorplan
 ---------
 
-- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
+- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The RTL changes after freeze (the clocking revision and the pipelining of the pose unit and the sampler) place at 56.16% of this core (run ``p1``), above the 54% +/- 2 that the floorplan check holds, and the miss is listed. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
 - The eight SRAMs stand in one row in the south half as four facing pairs (one MY, one R0, pins toward a shared channel of 15 um that holds the bank registers, since narrower rows beside a macro get no taps). Pairs stand back to back 2 um apart under a hard blockage, so the row is about 200 um long and centred. Its bottom edge is about 12 um above the core edge, which leaves a band for the AXI port registers and the fill data bus. M5 to M7 route over the macros, whose obstructions cover M1 to M4.
 - North of the row's centre sit the gather crossbar and the sampler lanes, so read data travels at most about 100 um. North of the row's east half sit the tags, prefetcher, fetch queue and fill scheduler, near the AR and R pins. The packer sits north of the row's west end, and its output and skid registers sit in the south band under the AXI4-Stream pins. The coordinate generator sits above the sampler. The pose unit and APB registers sit at the west edge next to their pins, with the homography unit between them and the coordinate generator.
 - Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. Hold goes first. Every endpoint within 5 ps of a hold miss at SS or FF, and with at least 30 ps of setup slack, gets a ``BUFx2_ASAP7_75t_L`` in front of its pin, placed with every other cell locked. The new nets are routed by one pass of the router's incremental mode, which keeps every other wire, and then by its repair passes at violations, which may move wires near a violation. The stage stops if a violation is left. The ECO then repairs setup by swapping combinational cells of the violating paths to their SLVT twins, which have the same outline and pin shapes, so no wire moves. A swap is kept only if setup TNS improves, setup WNS does not get worse and hold gets no worse. Flops and clock gates stay LVT. Fill cells go in after the ECO.

@@ -55,6 +55,125 @@ Both runs use the flow of commit dfc32f2 (the stages up to global routing are th
 
 ``r4``'s detailed routing was stopped in its second pass (the first left 25,304 violations after 21.1 minutes on 12 threads), once ``p1`` had shown the better timing, because both runs could not route at the same time in the machine's memory (28 GB each).
 
+Routing, ECO and sign-off of p1
+-------------------------------
+
+``p1`` went on from global routing at 12 threads. Detailed routing ended with no violation after rows 0 to 6 of the router's schedule in 75 minutes (26,096 violations after the first pass in 21.2 minutes, 2,682 after the second in 28.1, 34 after the fourth, 0 after the seventh), against 144 minutes for ``final-6``.
+
+With the extracted wires and the SDC read again, the ECO stage read -16.06 ps of setup at SS and -7.36 ps of hold at FF on 6 endpoints. Its first attempt put 26 hold buffers in and destroyed the wires of their 52 nets, and the router in its stock mode then reported::
+
+    [INFO DRT-0199]   Number of violations = 2852.
+    Metal Spacing     1192   1640      3      0      0     (M1, M2, M3, V3, M4)
+    [INFO DRT-0267] cpu time = 04:00:02, elapsed time = 00:21:48, memory = 37191.45 (MB)
+    ...
+    [INFO DRT-0199]   Number of violations = 2841.
+
+The second pass took 17 minutes and repaired 11 of them, because the stock mode does not rip up nets that kept their wires. ``final-6h``'s incremental pass had found the same kind (2,599, mostly M1 and M2 metal spacing). Since both router modes find them on a database in which only 52 nets changed, they come from reading the routed database back rather than from the ECO's edits. Which shapes they are was not traced. The attempt was stopped after 46 minutes, and the hold ECO is switched off in ``flow/eco_hold.tcl`` until that is traced, so the stage writes the routed database unchanged. The Vt swaps of ``flow/eco.tcl`` then took setup from -16.06 to -14.66 ps with 30 SLVT cells.
+
+Sign-off (``signoff run signoff/hutia_eis.toml --record``, 27 minutes at ``-j 6``) read ``SIGNOFF FAIL``: slack and clocks failed and every other check passed. The flow's last report and sign-off agree (-14.66 ps and -7.36 ps in both), since the SDC is read again after global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - -14.66 ps (27 endpoints, -0.177 ns)
+     - +144.9 ps
+     - +199.8 ps
+   * - hold, func and shift
+     - +9.1 ps
+     - +0.4 ps
+     - -7.36 ps (6 endpoints, -26.2 ps)
+   * - setup, shift
+     - +702.6 ps
+     - +782.4 ps
+     - +829.5 ps
+   * - port skew of ``clk`` (353 port registers)
+     - 69.1 ps (66 over 50 ps)
+     - 52.8 ps
+     - 44.1 ps
+   * - mean clock arrival at the registers of ``clk``
+     - 0.456 ns
+     - 0.339 ns
+     - 0.273 ns
+
+Clock slew was 55.0 ps at TT (none of 18,086 pins over 60 ps), IR drop 1.24% on VDD and 1.17% on VSS, DRC and LVS clean. ``scripts/power_ratios`` read 11.3% idle and 21.7% at 1080p60 of a 4K120 load of 16.882 mW, and the SLVT share was 7.14%. The own checks passed except ``scripts/xprop_sim`` on the RTL, which Icarus Verilog 13 cannot elaborate (``hutia_cache_prefetch.sv``, a loop index in part selects since commit c8568e5).
+
+Two of the failures were rows of the pending list: the clock slew row, under which nothing failed any more, and the missing rows of the two hold misses. With the list corrected, ``signoff run --only slack,clocks,rebuilt`` on the same database, with the committed views under ``[[rebuilt]]``, read:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    OPEN  slack        39 of 42 items passed, 171 s
+    OPEN  clocks       14 of 16 items passed, 611 s
+    SIGNOFF PARTIAL hutia_eis (not signed off): 1 passed; open: slack, clocks; not run: lock, design, ...
+
+The worst setup path runs from ``packer.stop_before``, the core's registered copy of STOP, which synthesis merges with the packer's, into the enables of the cache slots' request bits. The hold misses end at ``pose.prescaler`` and the packer's enable and idle registers, fed from configuration registers one cell away. The port registers outside the window are the gyro port's, on the pose unit's branch of the tree.
+
+Liberty arcs
+------------
+
+``make liberty-arcs`` timed each Liberty view of ``p1`` in OpenSTA against the final database with its SPEF at the same corner, with inputs and outputs at the clock edge and no uncertainty. Excerpt (ps and fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - Liberty
+     - database
+     - database with derates
+   * - SS
+     - clk to ``m_axis_tdata[0]``, latest
+     - 590.56
+     - 590.91
+     - 620.46
+   * - SS
+     - clk to ``m_axis_tdata[0]``, earliest
+     - 585.92
+     - 557.54
+     - 529.67
+   * - SS
+     - setup of ``m_axi_rdata[0]``
+     - -236.76
+     - -236.76
+     - -206.24
+   * - SS
+     - setup of ``gyro_valid``
+     - -127.63
+     - -127.63
+     - -85.62
+   * - SS
+     - ``clk`` pin capacitance
+     - 9.38
+     - 9.38
+     - n/a
+   * - FF
+     - clk to ``m_axis_tdata[0]``, latest
+     - 345.25
+     - 345.57
+     - 362.85
+   * - FF
+     - clk to ``m_axis_tdata[0]``, earliest
+     - 344.65
+     - 330.66
+     - 314.13
+   * - FF
+     - hold of ``m_axi_rdata[0]``
+     - 199.11
+     - 199.11
+     - 216.74
+   * - FF
+     - ``clk`` pin capacitance
+     - 9.87
+     - 9.87
+     - n/a
+
+Setup and hold of every input read (``m_axi_rdata[0]``, ``m_axi_rvalid``, ``m_axis_tready``, ``gyro_valid``, ``gyro_data[0]``) and the capacitance of ``clk`` and ``pclk`` equal the database's figures without derates, at both corners. The latest clock-to-output arcs of the four outputs read are within 5.2 ps. The earliest are 15 to 29 ps later than the database at SS and 4 to 15 ps later at FF, which makes hold at the chip on those paths look better than it is. The models carry no derates, although they are written with the SDC's derates loaded, so they differ from the derated timing by another 30 to 45 ps, which the chip's own derates must cover. Other arcs, the pclk ports and the typical corner were not compared.
+
 Utilization
 -----------
 
@@ -65,4 +184,4 @@ Removing the synthesis buffers at the floorplan stage recovers nothing (trial ``
 Not checked
 -----------
 
-The stages of ``p1`` ran at other thread counts than a single ``make flow`` would use, so a rebuild repeats them exactly only at the same counts. ``p1-abc`` was judged at placement only.
+The stages of ``p1`` ran at other thread counts than a single ``make flow`` would use (4 from synthesis to the tree, 3 at global routing, 12 after), so a rebuild repeats them exactly only at the same counts. ``p1`` was not built by one ``make signoff`` from an empty build folder: its stages ran one by one, and the sign-off run and the own checks beside each other. ``p1-abc`` was judged at placement only. The violations that the ECO's route finds on untouched wires were not traced.

@@ -244,5 +244,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - not routed
      - not routed
      - 19,027 um2 after the floorplan stage, 19,566 um2 (56.1%) after global placement
+   * - ``p1``
+     - 2f30a88, 9152d8d
+     - final database, views and sign-off (``SIGNOFF FAIL``: slack and clocks)
+     - -62.70 at placement (ideal clocks), -7.77 after the tree, -26.90 after global route, -16.06 after detailed route, -14.66 after the ECO's Vt swaps and at sign-off
+     - -5.56 placement, -0.055 tree, -0.478 global route, -0.177 at sign-off
+     - +7.88 after the tree (1,903 hold buffers), +10.0 after global route (357 more), -7.36 at sign-off (6 endpoints; hold ECO off)
+     - 0
+     - 0 after 7 router passes (75 minutes on 12 threads); sign-off DRC 0
+     - 93,478 cells after synthesis; 56.16% at placement; 105,764 cells and 61.4% on the final database
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*. ``r4``, ``p1-abc`` and ``p1`` are in *Pipelined pose unit and sampler*.

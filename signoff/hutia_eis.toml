@@ -82,3 +82,15 @@ reason = "source frames are packed as the output is, twelve 10-bit samples in bi
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "the interface specification (Ports): registers are 32-bit words, so address bits 1:0 are ignored, and the protection attributes are ignored"
+
+[[rebuilt]]
+committed = "views/hutia_eis.lef"
+built = "build/flow/views/hutia_eis.lef"
+
+[[rebuilt]]
+committed = "views/hutia_eis_slow.lib"
+built = "build/flow/views/hutia_eis_slow.lib"
+
+[[rebuilt]]
+committed = "views/hutia_eis_fast.lib"
+built = "build/flow/views/hutia_eis_fast.lib"
