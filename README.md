@@ -70,7 +70,7 @@ A clean-checkout run took 17.4 minutes at commit 6733846 and 11.7 minutes at com
 | function checks, beside the flow | 5.4 min | 4.8 min |
 | whole run | 17.4 min | 11.7 min |
 
-At commit d3dfa60 a clean-checkout run took 22.3 minutes at the lowest priority beside the detailed routing of run `p1` on 12 threads. Synthesis is the same in both, and its difference is the load. The early run alone takes 2.6 to 2.9 minutes, mostly the shift mode's constraint audit at SS.
+At commit d3dfa60 a clean-checkout run took 22.3 minutes at the lowest priority beside the detailed routing of run `p1` on 12 threads, and at 9b2eb56 11 minutes with the machine otherwise idle. Synthesis is the same in both, and its difference is the load. The early run alone takes 2.6 to 2.9 minutes, mostly the shift mode's constraint audit at SS.
 
 Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, SDC, and Liberty and SPEF for each corner, one corner a session), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` puts a buffer in front of every endpoint within 5 ps of a hold miss at SS or FF, destroys the wires of the nets whose pins changed, closes the incremental global route and runs the router in its stock mode, which keeps every other wire, and stops if a violation is left. `flow/eco.tcl` then swaps cells of the violating setup paths to their SLVT twins and stops if any cell outline or wire changed. Clock skew is not repaired there.
 
