@@ -179,19 +179,37 @@ module hutia_cache_prefetch (
   logic [PIECES:1][8:0]    limit_right_third;    // third of the column after each point
   logic [PIECES-1:0][11:0] limit_entry_row;
   logic [PIECES:1][11:0]   limit_exit_row;
+  logic [PIECES-1:0][8:0]  left_third;
+  logic [PIECES:1][8:0]    right_third;
 
   assign limit_load = range_valid && (!limit_valid || walk_load);
 
   always_comb begin
     for (int j = 0; j <= PIECES; j++) begin
+      logic [12:0] row;
       logic [12:0] next_column;
       logic [12:0] next_row;
+      row = range_row[j];
       next_column = range_column[j] + 1'b1;
-      next_row = range_row[j] + 1'b1;
+      next_row = row + 1'b1;
       column_clamped[j] = (range_column[j] > range_column_limit) ? range_column_limit : range_column[j];
       column_after[j] = (next_column > range_column_limit || next_column == '0) ? range_column_limit : next_column;
-      row_clamped[j] = (range_row[j] > 13'(range_row_limit)) ? range_row_limit : range_row[j][11:0];
+      row_clamped[j] = (row > 13'(range_row_limit)) ? range_row_limit : row[11:0];
       row_after[j] = (next_row > 13'(range_row_limit) || next_row == '0) ? range_row_limit : next_row[11:0];
+    end
+  end
+
+  // Thirds of the clamped columns
+  always_comb begin
+    for (int j = 0; j < PIECES; j++) begin
+      logic [12:0] column;
+      column = column_clamped[j];
+      left_third[j] = range_chroma ? column[11:3] : column[12:4];
+    end
+    for (int j = 1; j <= PIECES; j++) begin
+      logic [12:0] column;
+      column = column_after[j];
+      right_third[j] = range_chroma ? column[11:3] : column[12:4];
     end
   end
 
@@ -209,11 +227,11 @@ module hutia_cache_prefetch (
     limit_down <= range_down;
     limit_down_right <= range_down_right;
     for (int j = 0; j < PIECES; j++) begin
-      limit_left_third[j] <= range_chroma ? column_clamped[j][11:3] : column_clamped[j][12:4];
+      limit_left_third[j] <= left_third[j];
       limit_entry_row[j] <= range_down_right ? row_clamped[j] : row_after[j];
     end
     for (int j = 1; j <= PIECES; j++) begin
-      limit_right_third[j] <= range_chroma ? column_after[j][11:3] : column_after[j][12:4];
+      limit_right_third[j] <= right_third[j];
       limit_exit_row[j] <= range_down_right ? row_after[j] : row_clamped[j];
     end
   end
