@@ -71,6 +71,13 @@ set ::clock_tree_built 1
 source $::env(HUTIA_SDC)
 estimate_parasitics -placement
 
+# DELAY CHAINS
+# Trimmed to the mean arrival at SS (clock_trim.tcl), at most six rounds.
+# The port budgets keep the reference register chosen above, which moves
+# with the mean; the next stage reads the SDC again.
+source $::env(HUTIA_FLOW)/clock_trim.tcl
+hutia_trim_delay_chains clk slow 6
+
 # HOLD CELLS
 # The platform's '*xp*' pattern bars the HB delay cells. Freed for this
 # repair, they give more delay per cell than buffers: final-1 inserted 10,964
