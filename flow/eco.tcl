@@ -124,6 +124,64 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco.tcl: $swaps cells swapped to SLVT"
 
+# HOLD BY VT SWAP
+# The hold buffers of eco_hold.tcl are switched off, so hold misses that
+# routing leaves are met here where they can be: SLVT cells on the data path
+# of a violating path go back to their LVT twins, which are slower and have
+# the same outline and pins. A swap is kept only if hold TNS improves, hold
+# WNS does not get worse, and setup neither drops below its worst after the
+# swaps above (or zero) nor loses TNS.
+proc try_lvt {inst setup_floor setup_tns_floor} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> base] || [$master isSequential]
+      || [string match "ICG*" [$master getName]]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}L]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  set wns [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -min]
+  $inst swapMaster $twin
+  if {[sta::total_negative_slack -min] > $tns && [sta::worst_slack -min] >= $wns
+      && [sta::worst_slack -max] >= $setup_floor && [sta::total_negative_slack -max] >= $setup_tns_floor} {
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
+
+set setup_floor [expr {min([sta::worst_slack -max], 0.0)}]
+set setup_tns_floor [sta::total_negative_slack -max]
+set hold_candidates {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  if {$end_cell ne ""} {
+    set end_cell [get_full_name $end_cell]
+  }
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_full_name $cell] ne $end_cell} {
+      lappend hold_candidates $cell
+    }
+    if {[get_full_name $pin] eq $start} {
+      break
+    }
+  }
+}
+set lvt_swaps 0
+set hold_tried [dict create]
+foreach cell $hold_candidates {
+  set name [get_full_name $cell]
+  if {![dict exists $hold_tried $name]} {
+    dict set hold_tried $name 1
+    incr lvt_swaps [try_lvt [sta::sta_to_db_inst $cell] $setup_floor $setup_tns_floor]
+  }
+}
+puts "eco.tcl: [dict size $hold_tried] cells on hold misses tried, $lvt_swaps swapped to LVT"
+
 # LAYOUT AFTER
 set layout_after [layout_snapshot $block]
 set changed 0
