@@ -299,7 +299,9 @@ The ports' own timing is unchanged by this (*hutia-eis interface specification*,
 
 Each SRAM has a clock gate of its own inside ``hutia_sram``, on ``clk`` and enabled with the cache's unit gate, so it is one gate deep and clocked no later than its address and data registers, which are two gates deep and whose paths into the SRAM are short.
 
-In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks, and so is a gate whose registers spread more than 30 um in x or y. A gate clocked by another gate stays under it. Each gate and clone is placed at the centre of its sinks' clock pins, and the gate of each SRAM is upsized to drive the SRAM's 25 fF clock pin. After the tree, a register farther than 40 um from its leaf driver, which the tree builder leaves on sparse nets such as the unit enable registers on the free clock, gets a buffer near it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) put all gates at one depth, but left the clock network up to nearly 800 gates toggling every cycle and idle power at 24.5% of the 4K120 load against 15% (run ``final-3``). The tree built without its estimate of each gate's branch (runs up to ``final-6h``) clocked each register later by 100 to 125 ps for each gate above it, which put the port registers on both sides of the mean and failed port skew (*Clock arrival by gate depth*). With the estimate and the port registers of this clocking, the tree-only trials put every port register within about 40 ps of the mean at SS (*Clock tree of the clocking revision*).
+In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks. A gate clocked by another gate stays under it. Each gate and clone is placed at the centre of its sinks' clock pins, and the gate of each SRAM is upsized to drive the SRAM's 25 fF clock pin. After the tree, a register farther than 25 um from its leaf driver, which the tree builder leaves on sparse nets such as the unit enable registers on the free clock, gets a buffer halfway to it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) put all gates at one depth, but left the clock network up to nearly 800 gates toggling every cycle and idle power at 24.5% of the 4K120 load against 15% (run ``final-3``). The tree built without its estimate of each gate's branch (runs up to ``final-6h``) clocked each register later by 100 to 125 ps for each gate above it, which put the port registers on both sides of the mean and failed port skew (*Clock arrival by gate depth*). With the estimate and the port registers of this clocking, the tree-only trials put every port register within about 40 ps of the mean at SS (*Clock tree of the clocking revision*).
+
+The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has.
 
 Power
 -----

@@ -29,8 +29,12 @@ puts "eco_hold.tcl: [sta::endpoint_violation_count min] hold endpoints below 0"
 # On run p1 the router's first pass over the ECO found 2,852 violations
 # (M1 and M2 metal spacing) on wires that the ECO did not touch, and its
 # second pass repaired 11 of them in 17 minutes, since it does not rip up
-# untouched nets. Until that is traced, the stage writes the routed database
-# unchanged, and the hold misses that routing left stay open.
+# untouched nets. The router run alone on p1's routed database, with no edit
+# and no incremental global route, found 2,834 of the same kind (1,192 on M1,
+# 1,640 on M2) after its first pass, in 56 minutes on 4 threads, so they come
+# from reading the routed database back, not from the ECO. The stage writes
+# the routed database unchanged, and eco.tcl meets what hold misses it can
+# by Vt swaps.
 set route_hold_buffers 0
 if {!$route_hold_buffers} {
   puts "eco_hold.tcl: hold ECO switched off, routed database written unchanged"
