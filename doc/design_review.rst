@@ -200,7 +200,7 @@ The revised clocking of *hutia-eis design plan* (Clock gating, Port registers) w
      - Unit enables raised for as long as a frame runs keep every unit clocked between rows, and at 1080p60, where a row takes 15,432 cycles and the work about 1,000 of them, the clock network alone would take most of the 30% budget.
      - serious
      - Every unit gate follows its unit's own work and held data (jobs, buffered groups, reads outstanding, beats held), not a frame flag.
-     - Unit benches of the pose unit, homography unit and packer check that the unit clock is quiet when idle. Run ``p1`` (``scripts/power_ratios`` on the final netlist and SPEF at TT): idle 11.3% and 1080p60 21.7% of a 4K120 load of 16.882 mW, against 15% and 30%.
+     - Unit benches of the pose unit, homography unit and packer check that the unit clock is quiet when idle. Run ``rel-1`` (``scripts/power_ratios`` on the final netlist and SPEF at TT): idle 11.5% and 1080p60 21.9% of a 4K120 load of 16.768 mW, against 15% and 30%.
    * - C4
      - With one register more on the core's copy of STOP than on the frame start request, a START written together with STOP is acknowledged before the core sees STOP, and with the cache reading a later copy than IDLE, IDLE can read 1 while the cache starts one more read, which a core-only reset then leaves outstanding.
      - serious
@@ -215,7 +215,7 @@ The revised clocking of *hutia-eis design plan* (Clock gating, Port registers) w
      - Each SRAM is one gate deep and its address and data registers two gates deep, so a balanced tree can still clock the SRAM later than its registers and eat the SRAM's hold time at FF, or earlier and cut setup at SS.
      - minor
      - The SRAM gate sits inside ``hutia_sram`` on ``clk``, and the bank registers' paths into the SRAM are short. SS setup and FF hold at the SRAM pins are judged in the flow.
-     - Run ``p1`` (sign-off's slack check after routing): the worst path into or out of an SRAM has +251 ps of setup at SS and +2.1 ps of hold at FF (``cache.gather.fill_word[1].value[34]`` to ``bank[5]``'s ``wd_in[34]``). Both are estimates, since the SRAM Liberty is a typical view read at every corner.
+     - Run ``rel-1`` (sign-off's slack check after routing): the worst path into or out of an SRAM has +193.4 ps of setup at SS (``bank[3]``'s ``rd_out[53]`` to ``cache.gather.lane[0].tap[3].word[53]``) and +1.15 ps of hold at FF (``cache.gather.fill_word[1].value[45]`` to ``bank[7]``'s ``wd_in[45]``), the block's worst hold path. Both are estimates, since the SRAM Liberty is a typical view read at every corner.
    * - C7
      - The plan's enable budgets mixed the gate's own delay into the time left for the enable, so the figures did not add up to the period.
      - minor

@@ -3,7 +3,7 @@ hutia-eis integration notes
 
 hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-Unless a line names another run, figures are from run ``p1``, the last routed database, whose views are in ``views/`` (see the README for what it is and what is open).
+Unless a line names another run, figures are from run ``rel-1``, the database of release 1.0, whose views are in ``views/``.
 
 Outline and pins
 ----------------
@@ -31,8 +31,8 @@ Clocks
      - APB registers, asynchronous to ``clk``
 
 - Every crossing between the two clocks is inside the block and bounded by ``set_max_delay`` of 1 ns in the block's constraints. The chip needs no synchronizer of its own.
-- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``p1`` the mean arrival at the registers of ``clk`` was 0.456 ns after the port at SS, 0.339 ns at TT and 0.273 ns at FF, and at the registers of ``pclk`` 0.211 ns at SS.
-- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``p1`` the window was missed at SS (69.1 ps) and TT (52.8 ps) and met at FF (44.1 ps). The registers outside it are the gyro port's, which are clocked late. Until a run meets it, the budgets below hold only against the mean, and a port register may be clocked up to those figures later.
+- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``rel-1`` the mean arrival at the registers of ``clk`` was 0.485 ns after the port at SS, 0.361 ns at TT and 0.291 ns at FF, and at the registers of ``pclk`` 0.217 ns at SS.
+- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``rel-1`` every port register of ``clk`` was within 27.7 ps of the mean at SS, 20.7 ps at TT and 19.1 ps at FF, and every port register of ``pclk`` within 7 ps.
 
 Port budgets
 ------------
@@ -84,12 +84,12 @@ Supplies and IR drop
 
 - One supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS). The block's supply pins are its M9 straps, which the chip grid connects from above.
 - The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps. The SRAMs' M4 supply pins are reached by a macro grid.
-- Static IR drop was 1.24% (8.69 mV) on VDD and 1.17% (8.2 mV) on VSS in run ``p1``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
+- Static IR drop was 1.18% (8.28 mV) on VDD and 1.18% (8.25 mV) on VSS in run ``rel-1``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
 
 Power
 -----
 
-Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``p1``):
+Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``rel-1``):
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +98,13 @@ Standard-cell power at TT with the final SPEF, from the netlist's activity in ea
      - share of the 4K120 load
      - specification
    * - idle (no frame, gyro integrating at 8 kHz)
-     - 11.3%
+     - 11.5%
      - at most 15%
    * - 1080p60 preview
-     - 21.7%
+     - 21.9%
      - at most 30%
    * - 4K120
-     - 16.882 mW (the load itself)
+     - 16.768 mW (the load itself)
      -
 
 SRAM power is not in these figures. The SRAM model has only a typical Liberty view, so any SRAM power figure, and the 4 mW per SRAM used for the IR drop, is an estimate.
@@ -145,9 +145,9 @@ Views
 
 Each timing model is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the chip level look better than it is.
 
-In run ``p1`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 5.2 ps of it, but the earliest are 15 to 29 ps later at SS and 4 to 15 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs.
+In run ``rel-1`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 5.0 ps of it, but the earliest are 15 to 32 ps later at SS and 4 to 16 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. ``signoff/pending`` lists every open item with its figure, and the README's table gives the figures of the last routed run. In run ``p1`` these were open: setup at SS (-14.66 ps on 27 endpoints, from the core's copy of STOP into the cache slots' request enables), hold at FF (-7.36 ps on 6 endpoints inside the block) and the port register window (69.1 ps at SS and 52.8 ps at TT against 50 ps). The views describe the block's timing as built, misses included.
+The sign-off command passes on run ``rel-1`` (see the README for its verdict and commit). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.42% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates, and the worst hold path at FF (+1.15 ps) ends at an SRAM data pin.

@@ -301,7 +301,7 @@ Each SRAM has a clock gate of its own inside ``hutia_sram``, on ``clk`` and enab
 
 In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks. A gate clocked by another gate stays under it. Each gate and clone is placed at the centre of its sinks' clock pins, and the gate of each SRAM is upsized to drive the SRAM's 25 fF clock pin. After the tree, a register farther than 25 um from its leaf driver, which the tree builder leaves on sparse nets such as the unit enable registers on the free clock, gets a buffer halfway to it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) put all gates at one depth, but left the clock network up to nearly 800 gates toggling every cycle and idle power at 24.5% of the 4K120 load against 15% (run ``final-3``). The tree built without its estimate of each gate's branch (runs up to ``final-6h``) clocked each register later by 100 to 125 ps for each gate above it, which put the port registers on both sides of the mean and failed port skew (*Clock arrival by gate depth*). With the estimate and the port registers of this clocking, the tree-only trials put every port register within about 40 ps of the mean at SS (*Clock tree of the clocking revision*).
 
-The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has.
+The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has. In run ``rel-1`` the trim took out 25 buffers, and every port register of ``clk`` was within 27.7 ps of the mean at SS.
 
 Power
 -----
@@ -311,10 +311,10 @@ The standard-cell power at idle (no frame, gyro integrating) must be at most 15%
 Floorplan
 ---------
 
-- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The RTL changes after freeze (the clocking revision and the pipelining of the pose unit and the sampler) place at 56.16% of this core (run ``p1``), above the 54% +/- 2 that the floorplan check holds, and the miss is listed. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
+- The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The RTL changes after freeze (the clocking revision and the pipelining of the pose unit and the sampler) place at 56.42% of this core (run ``rel-1``; 56.16% in run ``p1``), above the 54% +/- 2 that the floorplan check holds, and the miss is listed. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
 - The eight SRAMs stand in one row in the south half as four facing pairs (one MY, one R0, pins toward a shared channel of 15 um that holds the bank registers, since narrower rows beside a macro get no taps). Pairs stand back to back 2 um apart under a hard blockage, so the row is about 200 um long and centred. Its bottom edge is about 12 um above the core edge, which leaves a band for the AXI port registers and the fill data bus. M5 to M7 route over the macros, whose obstructions cover M1 to M4.
 - North of the row's centre sit the gather crossbar and the sampler lanes, so read data travels at most about 100 um. North of the row's east half sit the tags, prefetcher, fetch queue and fill scheduler, near the AR and R pins. The packer sits north of the row's west end, and its output and skid registers sit in the south band under the AXI4-Stream pins. The coordinate generator sits above the sampler. The pose unit and APB registers sit at the west edge next to their pins, with the homography unit between them and the coordinate generator.
-- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. Hold goes first. Every endpoint within 5 ps of a hold miss at SS or FF, and with at least 30 ps of setup slack, gets a ``BUFx2_ASAP7_75t_L`` in front of its pin, placed with every other cell locked. The new nets are routed by one pass of the router's incremental mode, which keeps every other wire, and then by its repair passes at violations, which may move wires near a violation. The stage stops if a violation is left. The ECO then repairs setup by swapping combinational cells of the violating paths to their SLVT twins, which have the same outline and pin shapes, so no wire moves. A swap is kept only if setup TNS improves, setup WNS does not get worse and hold gets no worse. Flops and clock gates stay LVT. Fill cells go in after the ECO.
+- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. It swaps combinational cells of the violating setup paths to their SLVT twins, and SLVT cells of violating hold paths back to LVT, which have the same outline and pin shapes, so no wire moves. A swap is kept only if the slack it is for improves and the other gets no worse. Flops and clock gates stay LVT. Hold buffers with a route of their nets are written in the ECO but switched off, because the router finds about 2,800 spacing violations on a routed database that it reads back, edited or not (*Release run rel-1*). Fill cells go in after the ECO.
 - Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps whose M9 shapes are the block's supply pins. SRAM pins on M4 are reached by a macro grid. Static IR drop is at most 2% per rail with 4 mW per SRAM.
 - Pins: both 128-bit interfaces on the south edge in the NoC bridge's order, west to east AXI4-Stream, AR, R, each LSB first (323 pins). Gyro, APB, clocks, resets and test ports on the west edge.
 - Vt mix is LVT for flops, clock buffers and most logic, SLVT at most 35% of cells.
@@ -322,4 +322,4 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen at the content of ``rtl/`` in commit 5e48cf3, which every run from ``place-1`` on has used. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit. The floorplan above is fixed from the placed area of that RTL. The runs after freeze still report setup misses at clock gate enables whose logic is deeper than the tree leaves them time for (the cache register gates and the pose unit's gates); the run records name them, and they are the first candidates for a change under that rule.
+The RTL is frozen at the content of ``rtl/`` in commit 5e48cf3, which every run from ``place-1`` on has used. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit. The floorplan above is fixed from the placed area of that RTL. Run ``rel-1`` meets setup and hold at every corner, so no timing report calls for a further change.
