@@ -155,28 +155,28 @@ Configuration registers (read-write) hold what software writes. The core works f
    * - 0x004
      - ``STATUS``
      - see below
-     - see below
+     - 0
      - read-only
    * - 0x010
      - ``SRC_WIDTH``
      - [12:0]
      - 0
-     - source luma width in samples, a multiple of 96
+     - source luma width in samples, a nonzero multiple of 96
    * - 0x014
      - ``SRC_HEIGHT``
      - [11:0]
      - 0
-     - source luma height in rows, even
+     - source luma height in rows, even and nonzero
    * - 0x018
      - ``OUT_WIDTH``
      - [12:0]
      - 0
-     - output luma width, a multiple of 96
+     - output luma width, a nonzero multiple of 96
    * - 0x01C
      - ``OUT_HEIGHT``
      - [11:0]
      - 0
-     - output luma height, even
+     - output luma height, even and nonzero
    * - 0x020
      - ``LUMA_BASE_LO``
      - [31:6]
@@ -226,7 +226,7 @@ Configuration registers (read-write) hold what software writes. The core works f
      - ``TICK_CYCLES``
      - [15:0]
      - 1000
-     - core cycles per timestamp unit, for the local time
+     - core cycles per timestamp unit, for the local time (0 counts as 1)
    * - 0x054
      - ``GYRO_GAIN``
      - [22:0]
@@ -320,7 +320,7 @@ Frame control
 
 A write of 1 to START or LOAD loads the held copy of every configuration register and raises the request to the core. The core acknowledges a LOAD when no frame is in progress, and a START when no frame is in progress and STOP is 0, so a frame always runs on one configuration. On the acknowledge it copies the held data into its own registers, and a START begins a frame. ``PENDING`` reads 1 from the write until the acknowledge has crossed back. A START or LOAD written while ``PENDING`` is 1 completes with ``apb_pslverr`` = 1 and is dropped, so software learns that its request did not take. START and LOAD written together act as START.
 
-A frame produces ``OUT_HEIGHT`` x 3/2 rows in the order luma 2j, luma 2j + 1, chroma j. A row starts when the pose unit releases it (see the plan's section Row timing and release). The frame ends with the last beat of its last chroma row, and ``FRAME_COUNT`` then increments. Gyro integration runs at all times, frame or not.
+A frame produces ``OUT_HEIGHT`` x 3/2 rows in the order luma 2j, luma 2j + 1, chroma j. A row starts when the pose unit releases it (see the plan's section Row timing and release). The frame ends when the last beat of its last chroma row is transferred, and ``FRAME_COUNT`` then increments. Gyro integration runs at all times, frame or not.
 
 STOP is an ordinary bit of ``CTRL``, so a START written with bit 1 at 0 also clears STOP, and a ``CTRL`` write refused with ``apb_pslverr`` changes nothing. STOP acts at any time through its own synchronizer. While it is 1, no new frame, row, gather or read is started. Gathers and reads in flight complete, and beats already formed are still offered on the stream. ``IDLE`` reads 1 once all of those are done. The source cache takes STOP one core cycle after the frame control does, so a gather or read may still start in that cycle, and ``IDLE`` waits for it too. A row cut by STOP continues where it stopped when STOP returns to 0. STOP is the way to quiesce the engine before a core-only reset: set STOP, wait for ``IDLE``, then assert ``rst_n``.
 
@@ -332,7 +332,7 @@ A sample is taken in a cycle where ``gyro_valid`` and ``gyro_ready`` are both 1.
 AXI4 read master
 ----------------
 
-Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_arvalid`` is 0 for at least one cycle after each accepted address, so an address is presented at most every other cycle. ``m_axi_rready`` is 1 whenever the fill buffer has room for another beat, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. An address outside the two planes is never issued.
+Every burst is four beats of 16 bytes at a 64-byte aligned address inside one plane, one source row of one column group. Up to 48 bursts are outstanding. All have ID 0, so beats return in order. ``m_axi_arvalid`` is 0 for at least one cycle after each accepted address, so an address is presented at most every other cycle. ``m_axi_rready`` is 1 whenever the fill buffer has room for another beat, and is 0 while the core is in reset. A response other than OKAY still writes its data and sets ``READ_ERROR`` for the frame. A response that arrives after its frame's last beat may set ``READ_ERROR`` of the next frame or of none. An address outside the two planes is never issued. Reads for a frame's last rows may still be issued and outstanding after its last beat, inside that frame's planes. STOP and ``IDLE`` tell when the port is quiet.
 
 AXI4-Stream master
 ------------------
@@ -352,8 +352,10 @@ Resets
      - everything in the core returns to reset: the frame in progress is dropped, the running quaternion returns to identity, the history empties, ``FRAME_COUNT`` returns to 0. ``gyro_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are 0 from the first ``clk`` edge that sees the reset until two edges after it is released.
      - keeps its registers. A request that was pending is acknowledged again by the core after its reset, from the held copy that the request loaded, and ``PENDING`` clears then. This also holds for a request that the core acknowledged in the last few ``pclk`` cycles before the reset, whose acknowledge had not yet crossed back: such a START starts a second frame after the reset. Status reads show the core's reset values once the status crossing has run again.
    * - ``presetn`` alone
-     - keeps running. A request that had already reached the core is completed with the held copy, which ``presetn`` does not clear. STOP falls to 0 with the APB reset, so a stopped core resumes.
+     - keeps running. A START or LOAD whose write has completed is carried out with its held copy, which ``presetn`` does not clear, even if ``presetn`` follows at once. STOP falls to 0 with the APB reset, so a stopped core resumes.
      - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values, except that ``PENDING`` reads 1 until the core has acknowledged a request it had already taken.
+
+``presetn`` must stay low for at least two ``pclk`` cycles.
 
 The AXI4 read port and the AXI4-Stream port share ``rst_n`` with their peers, as the AMBA AXI protocol requires for the two ends of an interface, so a core reset also resets the interconnect's read port and the encoder's sink. Software that cannot reset those stops the engine first, as Frame control says. The gyro sender holds its sample while ``gyro_ready`` is 0.
 

@@ -67,9 +67,9 @@ A gyro sample carries three signed 16-bit rates (g_x, g_y, g_z) and an unsigned 
 
 Quaternions q = (w, x, y, z) are signed 24-bit with 22 fraction bits (Q1.22). After reset the running quaternion is identity, (2^22, 0, 0, 0), and the history is empty.
 
-For each accepted sample, with dt = (ts - ts_previous) mod 2^16 (0 for the first sample after reset):
+For each accepted sample, with dt = (ts - ts_previous) mod 2^16, read as signed (0 for the first sample after reset):
 
-#. k = sat((GYRO_GAIN x dt) >> 8, 0, 2^23 - 1), with GYRO_GAIN unsigned 23-bit.
+#. k = sat((GYRO_GAIN x dt) >>> 8, 0, 2^23 - 1), with GYRO_GAIN unsigned 23-bit.
 #. h_i = (g_i x k) >>> 22 for i in x, y, z. This is the half-angle increment in Q1.22.
 #. The increment d = q ⊗ (0, h), each of its twelve products (q_a x h_b) >>> 22 formed separately and negated after the shift where a minus sign stands before it:
 
@@ -79,7 +79,7 @@ For each accepted sample, with dt = (ts - ts_previous) mod 2^16 (0 for the first
    - d_z = (w h_z) + (x h_y) - (y h_x)
 
 #. p_a = sat(q_a + d_a, s24) for each component.
-#. Renormalization, the same step used after interpolation: n = sum over a of (p_a x p_a) >>> 22, f = sat(((3 x 2^22) - n) >>> 1, 0, 2^23 - 1), and q_a = sat((p_a x f) >>> 22, s24).
+#. Renormalization, the same step used after interpolation: n = sum over a of ((p_a x p_a) >>> 22), each product shifted before the sum, f = sat(((3 x 2^22) - n) >>> 1, 0, 2^23 - 1), and q_a = sat((p_a x f) >>> 22, s24).
 #. The new q and ts are pushed into the history, whose oldest entry is dropped when all 32 are full.
 
 Row timing and release
@@ -90,7 +90,7 @@ The exposure time of luma row y is t(y) = (T0 + y x TLINE) mod 2^32, with T0 and
 Luma row y is released when either condition holds:
 
 - the newest sample's timestamp is later than t_int(y) + MARGIN (the signed 16-bit difference ts_newest - t_int(y) - MARGIN is positive), or
-- the gyro has timed out (no sample for ``TIMEOUT`` core cycles) and the local time is later than t_int(y) + MARGIN. The local time is a 16-bit counter that is loaded with each accepted sample's timestamp and advances by one every ``TICK_CYCLES`` core cycles after that. A row released this way proceeds on the newest pose and sets ``GYRO_TIMEOUT``.
+- the gyro has timed out (no sample for ``TIMEOUT`` core cycles) and the local time is later than t_int(y) + MARGIN. The local time is a 16-bit counter that is loaded with each accepted sample's timestamp and advances by one every ``TICK_CYCLES`` core cycles after that. A row released only by the local time skips the interpolation and uses the newest history entry as it stands (the running quaternion before the first sample), and sets ``GYRO_TIMEOUT``. A row for which the sample rule also holds counts as released by samples.
 
 The local time keeps the engine behind the sensor when samples stop: rows are still released at the line rate that T0 and TLINE describe, never faster. Chroma row j needs no release of its own: it follows luma row 2j+1 and reuses the stored pose of luma row 2j. ``MARGIN`` plus the span of the history must stay below 2^15 timestamp units. A new frame waits, whatever its row times, until its request has crossed (see the interface specification).
 
@@ -244,7 +244,7 @@ Throughput budget
 
 4K 4:2:0 at 120 frames/s is 1.2442 pixels per core cycle (luma samples plus CbCr pairs). Two lanes give 2.0 at best. We budget 3% for row starts, 15% for fill-write conflicts and 5% for misses, which leaves about 1.55. The ``4k120`` testbench run works flat out on 3840-wide rows with a 150-cycle read latency and prints ``FIGURE px_per_kcycle N`` (output pixels per 1000 cycles from the first AR to the last beat). The goal is at least 1245.
 
-Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. The ``rotation`` run measures 1330 output pixels per 1000 cycles on its 6-degree 4K frame at 0.66 beats a pixel. The read data channel transfers a beat in 88% of the frame's cycles and is held by a full fill buffer in most of the rest, so the rate there is set by how fast fill words find banks that the gathers leave free. For that reason each bank parity writes its oldest buffered word whose bank is free, not only the oldest beat's words, and ``m_axi_rready`` stays 1 while the buffer has room for one more beat, not a whole burst. Together these took the ``rotation`` run from 1228 to 1330 and the ``4k120`` run from 1791 to 1895. We specify full rate up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
+Read port load limits the roll at which full rate holds. At roll a a 48-sample group needs about 2 + 48 tan(a) luma rows or 2 + 24 tan(a) chroma rows of four beats. Two lanes cross a group in 24 luma or 12 chroma cycles, and the read port carries one beat a cycle. Full rate at two pixels a cycle therefore holds up to about 2 degrees of roll (0.86 beats a cycle on chroma rows). The 4K120 rate of 1.2442 pixels a cycle holds up to about 6 degrees, where the port is about 77% loaded. Beyond that the engine loses rate but stays correct. The ``rotation`` run measures 1330 output pixels per 1000 cycles on its 6-degree 4K frame at 0.66 beats a pixel. The read data channel transfers a beat in 88% of the frame's cycles and is held by a full fill buffer in most of the rest, so the rate there is set by how fast fill words find banks that the gathers leave free. For that reason each bank parity writes its oldest buffered word whose bank is free, not only the oldest beat's words, and ``m_axi_rready`` stays 1 while the buffer has room for one more beat, not a whole burst. Together these took the ``rotation`` run from 1228 to 1330 and the ``4k120`` run from 1791 to 1895. We specify at least 1550 output pixels per 1000 cycles up to 2 degrees at unit scale and the 4K120 rate up to 6 degrees, in place of the 10 degrees first planned, which the single read port cannot carry: at 10 degrees a 4K frame needs about 8,700 beats per 9,600 pixels, or 1.10 pixels a cycle at best.
 
 Clocks, resets and modes
 ------------------------
