@@ -276,7 +276,7 @@ class Pose:
         if self.previous_ts is None:
             dt = 0
         else:
-            dt = (ts - self.previous_ts) & 0xFFFF
+            dt = signed(ts - self.previous_ts, 16)
         k = sat(ashr(self.gyro_gain * dt, 8), 0, (1 << 23) - 1)
         return tuple(ashr(rate * k, 22) for rate in (gx, gy, gz))
 

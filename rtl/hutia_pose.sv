@@ -818,7 +818,7 @@ module hutia_pose
 
   always_comb begin
     case (issue_op.b)
-      B_DT:    b_operand = {8'b0, dt};
+      B_DT:    b_operand = {{8{dt[15]}}, dt};
       B_K:     b_operand = {1'b0, k};
       B_H_X:   b_operand = h[0];
       B_H_Y:   b_operand = h[1];
