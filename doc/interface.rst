@@ -318,7 +318,7 @@ Bits 2 to 31 and the read-only pose registers come from the core through the sta
 Frame control
 -------------
 
-A write of 1 to START or LOAD loads the held copy of every configuration register and raises the request to the core. The core acknowledges a LOAD when no frame is in progress, and a START when no frame is in progress and STOP is 0, so a frame always runs on one configuration. On the acknowledge it copies the held data into its own registers, and a START begins a frame. ``PENDING`` reads 1 from the write until the acknowledge has crossed back. A START or LOAD written while ``PENDING`` is 1 completes with ``apb_pslverr`` = 1 and is dropped, so software learns that its request did not take. START and LOAD written together act as START.
+A write of 1 to START or LOAD loads the held copy of every configuration register and raises the request to the core. The core acknowledges a LOAD when no frame is in progress, and a START when no frame is in progress and STOP is 0, so a frame always runs on one configuration. A frame stays in progress for this purpose until the source cache has no read of it left to issue or outstanding, because those reads take their plane bases, pitch and limits from the core's copy. On the acknowledge it copies the held data into its own registers, and a START begins a frame. ``PENDING`` reads 1 from the write until the acknowledge has crossed back. A START or LOAD written while ``PENDING`` is 1 completes with ``apb_pslverr`` = 1 and is dropped, so software learns that its request did not take. START and LOAD written together act as START.
 
 A frame produces ``OUT_HEIGHT`` x 3/2 rows in the order luma 2j, luma 2j + 1, chroma j. A row starts when the pose unit releases it (see the plan's section Row timing and release). The frame ends when the last beat of its last chroma row is transferred, and ``FRAME_COUNT`` then increments. Gyro integration runs at all times, frame or not.
 

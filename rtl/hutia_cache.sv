@@ -57,7 +57,8 @@ module hutia_cache
   output logic                        m_axi_rready,
 
   output logic                        read_error,
-  output logic                        quiet
+  output logic                        quiet,
+  output logic                        idle
 );
 
   localparam int TRACK_DEPTH = 32;
@@ -90,6 +91,9 @@ module hutia_cache
   end
 
   assign unit_enable = unit_on || !reset_n;
+
+  // No work is left for any frame: no span, pixel, request, read or gather.
+  assign idle = !unit_on;
 
   hutia_clock_gate unit_gate (
     .clk        (clk),

@@ -113,6 +113,7 @@ module hutia_eis
   logic [23:0] row_q_y;
   logic [23:0] row_q_z;
   logic        frame_done;
+  logic        pose_ready;
   logic        read_error;
   logic        packer_idle;
 
@@ -138,7 +139,7 @@ module hutia_eis
     .row_q_z        (row_q_z),
     .frame_done     (frame_done),
     .read_error     (read_error),
-    .frame_ready    (frame_ready),
+    .frame_ready    (pose_ready),
     .frame_count    (status.frame_count),
     .busy           (status.busy),
     .history_miss   (status.history_miss),
@@ -266,6 +267,7 @@ module hutia_eis
   logic                        tap_frame_last;
   logic                        credit_return;
   logic                        cache_quiet;
+  logic                        cache_idle;
 
   hutia_cache #(
     .LANES(LANES)
@@ -315,8 +317,15 @@ module hutia_eis
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rready   (m_axi_rready),
     .read_error     (read_error),
-    .quiet          (cache_quiet)
+    .quiet          (cache_quiet),
+    .idle           (cache_idle)
   );
+
+  // FRAME BOUNDARY
+  // The cache still issues read-ahead bursts of a frame after its last beat,
+  // with the plane bases and limits of the core copy. The next request is
+  // acknowledged, and the copy replaced, only once the cache has none left.
+  assign frame_ready = pose_ready && cache_idle;
 
   // SAMPLERS
   logic [LANES-1:0][9:0] sample_cb;
