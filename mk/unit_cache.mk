@@ -59,3 +59,5 @@ unit-cache: $(CACHE_BUILD)/obj_2/Vhutia_cache_tb $(CACHE_BUILD)/obj_3/Vhutia_cac
 	$(call cache_run,three_lanes,3,--frames 2 --angle 2,+credit=60 +r=70)
 	$(call cache_run,three_lanes_rotation,3,--frames 2 --angle 25,+credit=60 +r=70)
 	$(call cache_run,three_lanes_edges,3,--frames 2 --angle 12 --scale 1.3 --tx 30 --ty 20,)
+	$(call cache_run,three_lanes_wide_12,3,--src-width 8160 --out-width 96 --out-height 2 --angle 0 --scale 12 --tx 30,+latency=20)
+	$(call cache_run,three_lanes_wide_24,3,--src-width 8160 --out-width 96 --out-height 2 --angle 0 --scale 24 --tx 30,+latency=20)

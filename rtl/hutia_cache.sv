@@ -64,6 +64,7 @@ module hutia_cache
   localparam int TRACK_DEPTH = 32;
   localparam int LANE_BITS = 11 + 2 + 1 + 1 + 12 + 1 + 10;
   localparam int PIXEL_BITS = LANES * LANE_BITS + 4;
+  localparam bit STRADDLE = 16 % LANES != 0;   // a lane group can cross a span boundary
 
   // UNIT CLOCK
   // The whole cache stops when no stream, fill or table update is pending.
@@ -596,13 +597,15 @@ module hutia_cache
 
   // DECODE
   // Pixels are matched to tracked spans by count: a row is a whole number of
-  // 16-pixel spans, and a group of lanes may end in the next span.
+  // 16-pixel spans, and a group of lanes may end in the next span. Such a
+  // group is decoded once its first span is tracked, because the walk of the
+  // next span may wait for slots that only the first span's last pixel frees.
   logic                        decode_valid;
   logic                        decode_load;
   logic                        lookup_take;
   logic [4:0]                  decode_pixels;
   logic [5:0]                  decode_pixels_next;
-  logic                        decode_span_ready;
+  logic [LANES-1:0]            lane_span_end;   // pixel 15 of its span
   logic                        decode_clk;
   logic                        input_chroma;
   logic [LANES-1:0][1:0][7:0]  lane_group;
@@ -616,8 +619,7 @@ module hutia_cache
 
   assign input_chroma = input_flags[3];
   assign decode_pixels_next = 6'(decode_pixels) + 6'(LANES);
-  assign decode_span_ready = (decode_pixels_next > 6'd16) ? decode_count >= 6'd2 : decode_count != '0;
-  assign decode_load = input_count != '0 && (!decode_valid || lookup_take) && decode_span_ready && !holding;
+  assign decode_load = input_count != '0 && (!decode_valid || lookup_take) && decode_count != '0 && !holding;
   assign input_pop = decode_load;
   assign decode_advance = decode_load && decode_pixels_next >= 6'd16;
 
@@ -649,6 +651,7 @@ module hutia_cache
 
     assign lane_fx[l] = input_weight[l][4:0];
     assign lane_fy[l] = input_weight[l][9:5];
+    assign lane_span_end[l] = (STRADDLE || l == LANES - 1) && 6'(decode_pixels) + 6'(l) == 6'd15;
   end
 
   logic [LANES-1:0][1:0][7:0]  decode_group;
@@ -661,6 +664,7 @@ module hutia_cache
   logic [LANES-1:0][4:0]       decode_fy;
   logic [3:0]                  decode_offset;
   logic [3:0]                  decode_flags;
+  logic [LANES-1:0]            decode_span_end;
 
   hutia_clock_gate decode_gate (
     .clk        (cache_clk),
@@ -680,6 +684,7 @@ module hutia_cache
     decode_fy <= lane_fy;
     decode_offset <= track_offset[track_decode];
     decode_flags <= input_flags;
+    decode_span_end <= lane_span_end;
   end
 
   // LOOKUP
@@ -703,6 +708,8 @@ module hutia_cache
   logic [3:0]                  held_offset;
   logic [3:0]                  held_flags;
   logic [LANES-1:0]            held_pending;
+  logic [LANES-1:0]            held_span_end;
+  logic [LANES-1:0]            held_untracked;
 
   assign lookup_take = decode_valid && !refresh && (!issue_held || issue_final);
 
@@ -724,6 +731,7 @@ module hutia_cache
     held_fy <= decode_fy;
     held_offset <= decode_offset;
     held_flags <= decode_flags;
+    held_span_end <= decode_span_end;
   end
 
   logic [LANES-1:0][1:0][7:0]  look_group;
@@ -883,7 +891,7 @@ module hutia_cache
   assign issue_open = issue_held && !refresh && credits != '0 && !stop_local && !holding;
 
   for (genvar l = 0; l < LANES; l++) begin : ready_lane
-    assign lane_ready[l] = held_pending[l] && &issue_hit[l]
+    assign lane_ready[l] = held_pending[l] && !held_untracked[l] && &issue_hit[l]
                            && !(lock_valid && (issue_slot[l][0] == lock_slot || issue_slot[l][1] == lock_slot))
                            && (issue_banks[l] & urgent_banks) == '0;
   end
@@ -930,18 +938,40 @@ module hutia_cache
     end
   end
 
-  // Issue-side span count
-  logic [4:0] issue_pixels;
-  logic [5:0] issue_pixels_next;
+  // SPAN HANDOVER
+  // Lanes of the next span neither issue nor act on a miss until that span
+  // is tracked, so the prefetcher never re-tags under them while it still
+  // walks their span. The lanes before them go on, and the last of these
+  // retires the head span and frees its slots for that walk. At most one
+  // group waits like this, and the next push is always its span.
+  assign track_pop = |(issue_lanes & held_span_end);
 
-  assign issue_pixels_next = 6'(issue_pixels) + 6'(LANES);
-  assign track_pop = issue_final && issue_pixels_next >= 6'd16;
+  if (STRADDLE) begin : handover
+    logic [LANES-1:0] next_span;
+    logic [LANES-1:0] decode_untracked;
 
-  always_ff @(posedge cache_clk) begin
-    if (!reset_n || start_local)
-      issue_pixels <= '0;
-    else if (issue_final)
-      issue_pixels <= (issue_pixels_next >= 6'd16) ? 5'(issue_pixels_next - 6'd16) : issue_pixels_next[4:0];
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      assign next_span[l] = 6'(decode_pixels) + 6'(l) >= 6'd16;
+    end
+
+    always_ff @(posedge cache_clk) begin
+      if (!reset_n) begin
+        decode_untracked <= '0;
+        held_untracked <= '0;
+      end else begin
+        if (decode_load)
+          decode_untracked <= (decode_count == 6'd1 && !push_valid) ? next_span : '0;
+        else if (push_valid)
+          decode_untracked <= '0;
+
+        if (lookup_take)
+          held_untracked <= push_valid ? '0 : decode_untracked;
+        else if (push_valid)
+          held_untracked <= '0;
+      end
+    end
+  end else begin : aligned
+    assign held_untracked = '0;
   end
 
   // MISS
@@ -1006,7 +1036,7 @@ module hutia_cache
     miss_top = '0;
     miss_up = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (lowest_lane[l] && lane_miss[l]) begin
+      if (lowest_lane[l] && lane_miss[l] && !held_untracked[l]) begin
         miss_active = 1'b1;
         miss_slot = lane_miss_slot[l];
         miss_retag = lane_miss_retag[l];
