@@ -313,7 +313,7 @@ Configuration registers (read-write) hold what software writes. The core works f
      - ``FRAME_COUNT``
      - completed frames since the core reset, modulo 2^16
 
-Bits 2 to 31 and the read-only pose registers come from the core through the status crossing, so they lag the core by up to about 20 ``pclk`` cycles.
+Bits 2 to 31 and the read-only pose registers come from the core through the status crossing, so they lag the core by up to about 20 ``pclk`` cycles. ``IDLE`` comes through the same crossing, and after each write that changes STOP it reads 0 until the crossing delivers core state taken after the core saw that change.
 
 Frame control
 -------------
@@ -355,7 +355,7 @@ Resets
      - keeps running. A START or LOAD whose write has completed is carried out with its held copy, which ``presetn`` does not clear, even if ``presetn`` follows at once. STOP falls to 0 with the APB reset, so a stopped core resumes.
      - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values, except that ``PENDING`` reads 1 until the core has acknowledged a request it had already taken.
 
-``presetn`` must stay low for at least two ``pclk`` cycles.
+``presetn`` must stay low for at least two ``pclk`` cycles. With both resets asserted together, as at power-up, a pending request is dropped.
 
 The AXI4 read port and the AXI4-Stream port share ``rst_n`` with their peers, as the AMBA AXI protocol requires for the two ends of an interface, so a core reset also resets the interconnect's read port and the encoder's sink. Software that cannot reset those stops the engine first, as Frame control says. The gyro sender holds its sample while ``gyro_ready`` is 0.
 

@@ -245,6 +245,10 @@ module hutia_regs
   logic    request_waiting;
   logic    request_ack_sync;
   logic    request_busy_sync;
+  logic    request_open;             // core out of reset
+  logic    request_open_sync;
+  logic    request_open_delay;
+  logic    request_clear;
   logic    command;
   logic    held_clk;
   config_t held_config;
@@ -253,8 +257,26 @@ module hutia_regs
   assign command = ctrl_write && access_command;
   assign pending = request || request_waiting || request_busy_sync;
 
+  // The handshake runs on through an APB reset, so the request stays up
+  // until the core acknowledges it even if a core reset follows. It is
+  // cleared only while the core is also seen in reset, as at power-up.
+  // The core reset counts only once it is seen on two successive edges, so a
+  // core reset asserted after presetn is released is seen at least one edge
+  // after the APB reset has ended, even with either synchronizer a cycle late.
+  hutia_sync request_open_sync_stage (
+    .clk(pclk),
+    .d  (request_open),
+    .q  (request_open_sync)
+  );
+
   always_ff @(posedge pclk) begin
-    if (!apb_reset_n) begin
+    request_open_delay <= request_open_sync;
+  end
+
+  assign request_clear = !apb_reset_n && !request_open_sync && !request_open_delay;
+
+  always_ff @(posedge pclk) begin
+    if (request_clear) begin
       request <= 1'b0;
       request_waiting <= 1'b0;
     end else begin
@@ -276,9 +298,9 @@ module hutia_regs
   end
 
   // REQUEST CROSSING, CLK SIDE
-  // A request is claimed as soon as it is seen and is carried out even if an
-  // APB reset withdraws it. The busy line keeps PENDING set meanwhile, so the
-  // held copy cannot be reloaded under the core.
+  // A request is claimed as soon as it is seen and is carried out even if it
+  // is withdrawn. The busy line keeps PENDING set meanwhile, so the held copy
+  // cannot be reloaded under the core.
   logic       request_synced;
   logic [1:0] request_delay;
   logic       request_sync;
@@ -318,10 +340,12 @@ module hutia_regs
     if (!reset_n) begin
       request_busy <= 1'b0;
       request_ack <= 1'b0;
+      request_open <= 1'b0;
       frame_start <= 1'b0;
     end else begin
       request_busy <= claimed && !acknowledge;
       request_ack <= acknowledge || (request_ack && request_sync);
+      request_open <= 1'b1;
       frame_start <= acknowledge && held_start;
     end
   end
@@ -419,6 +443,27 @@ module hutia_regs
       status_apb <= status_held;
   end
 
+  // IDLE
+  // The copy that arrives first after a change of STOP may have been taken
+  // before the core saw the change, so IDLE is masked until the second copy.
+  // The core raises that copy only after it has seen the first one
+  // acknowledged and then waited 15 clk cycles, which is after the change
+  // has reached its stop copy (at most 4 clk cycles, one late synchronizer
+  // stage included) and its idle flag (2 more), at any ratio of the clocks.
+  logic       stop_change;
+  logic [1:0] copies_since_stop;     // status copies since the change, saturating
+  logic       idle_valid;
+
+  assign stop_change = ctrl_write && access_data[1] != stop_bit;
+  assign idle_valid = copies_since_stop[1];
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n || stop_change)
+      copies_since_stop <= '0;
+    else if (status_copy && !copies_since_stop[1])
+      copies_since_stop <= copies_since_stop + 1'b1;
+  end
+
   // READ MUX
   logic [31:0] config_read;
   logic [31:0] fixed_read;
@@ -435,7 +480,7 @@ module hutia_regs
     unique case (apb_paddr[11:2])
       CTRL_ADDRESS[11:2]:    fixed_read = {29'b0, 1'b0, stop_bit, 1'b0};
       STATUS_ADDRESS[11:2]:  fixed_read = {status_apb.frame_count, 10'b0, status_apb.read_error, status_apb.gyro_timeout,
-                                           status_apb.history_miss, status_apb.busy, status_apb.idle, pending};
+                                           status_apb.history_miss, status_apb.busy, status_apb.idle && idle_valid, pending};
       POSE_W_ADDRESS[11:2]:  fixed_read = {8'b0, status_apb.pose_w};
       POSE_X_ADDRESS[11:2]:  fixed_read = {8'b0, status_apb.pose_x};
       POSE_Y_ADDRESS[11:2]:  fixed_read = {8'b0, status_apb.pose_y};

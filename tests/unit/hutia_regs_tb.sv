@@ -66,6 +66,37 @@ module hutia_regs_tb;
     end
   end
 
+  // CORE MODEL FOR IDLE
+  // Reads issue while the core copy of stop is 0 and are outstanding for
+  // READ_CYCLES after the last one. The idle flag is a register behind stop
+  // that needs stop on two edges, as in the core.
+  localparam int READ_CYCLES = 400;
+  logic core_model = 0;
+  logic model_stop_before = 1;
+  int   reads_left = 0;
+
+  always @(posedge clk) begin
+    if (core_model) begin
+      if (!stop)
+        reads_left <= READ_CYCLES;
+      else if (reads_left != 0)
+        reads_left <= reads_left - 1;
+      model_stop_before <= stop;
+      status.idle <= stop && model_stop_before && reads_left == 0;
+    end
+  end
+
+  task automatic wait_idle(int limit = 200);
+    int count = 0;
+    do begin
+      transfer(0, 12'h004, 0);
+      if (read_data[1] && reads_left != 0)
+        fail($sformatf("IDLE read 1 with reads outstanding for %0d cycles", reads_left));
+      count++;
+    end while (!read_data[1] && count < limit);
+    if (!read_data[1]) fail("IDLE never set");
+  endtask
+
   initial begin
     #200ms;
     $display("ERROR watchdog");
@@ -417,6 +448,109 @@ module hutia_regs_tb;
     write_ok(12'h000, 32'h0);
     wait_not_pending();
     if (frame_starts != starts_before + 1) fail("START not taken after STOP fell");
+
+    // IDLE AFTER A SHORT STOP RELEASE
+    // STOP falls for 2 to 8 pclk cycles at several phases of the status
+    // crossing, and every other group with a late stop synchronizer
+    frame_ready = 0;
+    core_model = 1;
+    write_ok(12'h000, 32'h2);
+    wait_idle();
+    for (int trial = 0; trial < 70; trial++) begin
+      #((trial / 7) * 1100);
+      late_stop = trial / 7 % 2;
+      write_ok(12'h000, 32'h0);
+      repeat (trial % 7) @(posedge pclk);
+      write_ok(12'h000, 32'h2);
+      late_stop = 0;
+      wait_idle();
+    end
+    core_model = 0;
+    write_ok(12'h000, 32'h0);
+
+    // APB RESET, THEN CORE RESET, WITH A REQUEST THE CORE HAS TAKEN
+    // The core holds the request while a frame runs. The core reset follows
+    // the release of presetn by 0 to 40 pclk cycles, both before the acknowledge.
+    for (int trial = 0; trial < 36; trial++) begin
+      logic load;
+      int   gap;
+      load = trial % 2;
+      gap = trial < 12 ? trial / 2 : (trial - 12) * 40 / 23;
+      frame_ready = 0;
+      program_registers(load ? writes_a : writes_b);
+      starts_before = frame_starts;
+      write_ok(12'h000, load ? 32'h4 : 32'h1);
+      repeat (30 + 35 * (trial % 3)) @(posedge clk);
+      presetn = 0;
+      #(10000 + 2700 * (trial % 4));
+      presetn = 1;
+      if (gap == 0)
+        core_reset(2000 + 700 * (trial % 5));
+      if (!apb_reset_n)
+        @(posedge apb_reset_n);
+      transfer(0, 12'h004, 0);
+      if (!read_data[0]) fail($sformatf("PENDING clear after the APB reset, trial %0d", trial));
+      if (gap != 0) begin
+        repeat (gap) @(posedge pclk);
+        core_reset(2000 + 700 * (trial % 5));
+      end
+      #60000;
+      transfer(0, 12'h004, 0);
+      if (!read_data[0]) fail($sformatf("PENDING clear before the core took the request again, trial %0d", trial));
+      if (configuration !== config_default) fail($sformatf("core copy not reset, trial %0d", trial));
+      frame_ready = 1;
+      wait_not_pending();
+      if (configuration !== (load ? config_a : config_b))
+        fail($sformatf("request lost by APB and core resets, trial %0d", trial));
+      if (frame_starts != starts_before + (load ? 0 : 1))
+        fail($sformatf("%0d frame starts after APB and core resets, trial %0d", frame_starts - starts_before, trial));
+    end
+
+    // CORE RESET, THEN APB RESET
+    for (int trial = 0; trial < 12; trial++) begin
+      frame_ready = 0;
+      program_registers(trial % 2 ? writes_a : writes_b);
+      starts_before = frame_starts;
+      write_ok(12'h000, 32'h1);
+      #30000;
+      core_reset(3000);
+      repeat (5 + 3 * trial) @(posedge pclk);
+      presetn = 0;
+      #10000;
+      presetn = 1;
+      if (!apb_reset_n)
+        @(posedge apb_reset_n);
+      #60000;
+      transfer(0, 12'h004, 0);
+      if (!read_data[0]) fail($sformatf("PENDING clear after core and APB resets, trial %0d", trial));
+      frame_ready = 1;
+      wait_not_pending();
+      if (configuration !== (trial % 2 ? config_a : config_b) || frame_starts != starts_before + 1)
+        fail($sformatf("START lost by core and APB resets, trial %0d", trial));
+    end
+
+    // BOTH RESETS TOGETHER
+    frame_ready = 0;
+    program_registers(writes_b);
+    starts_before = frame_starts;
+    write_ok(12'h000, 32'h1);
+    #30000;
+    rst_n = 0;
+    presetn = 0;
+    #30000;
+    rst_n = 1;
+    presetn = 1;
+    @(posedge apb_reset_n);
+    #60000;
+    transfer(0, 12'h004, 0);
+    if (read_data[0]) fail("PENDING set after both resets together");
+    frame_ready = 1;
+    #60000;
+    if (frame_starts != starts_before || configuration !== config_default)
+      fail("request survived both resets together");
+    write_ok(12'h000, 32'h1);
+    wait_not_pending();
+    if (frame_starts != starts_before + 1) fail("START after both resets not taken");
 
     $display("regs: %0d frame starts, %0d errors", frame_starts, errors);
     if (errors == 0)
