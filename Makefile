@@ -98,7 +98,7 @@ ROUTE_ROWS ?=
 ROUTE_KEY := $(call key,$(GRT_KEY),$(call scripts,flow/route_common.tcl flow/detail_route.tcl); echo "rows $(ROUTE_ROWS)")
 ECO_KEY   := $(call key,$(ROUTE_KEY),$(call scripts,flow/eco_parasitics.tcl flow/eco_hold.tcl flow/eco.tcl))
 FINAL_KEY := $(call key,$(ECO_KEY),$(call scripts,flow/final_pre.tcl flow/final_post.tcl); $(call section,FINAL))
-VIEWS_KEY := $(call key,$(FINAL_KEY),$(call scripts,flow/views.tcl))
+VIEWS_KEY := $(call key,$(FINAL_KEY),$(call scripts,flow/views.tcl flow/views_sdc.tcl constraints/shift.sdc))
 
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
@@ -180,9 +180,9 @@ $(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# Abstract, netlist, SDC, and Liberty and SPEF for each corner. Each corner
-# runs in a session of its own, because with both loaded the fast model takes
-# the slow clock-to-output times.
+# Abstract, netlist, and Liberty and SPEF for each corner, then the SDC of
+# each mode. Each corner runs in a session of its own, because with both
+# loaded the fast model takes the slow clock-to-output times.
 VIEWS := $(FLOW_WORK)/views
 
 $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
@@ -192,6 +192,10 @@ $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	for corner in slow fast; do \
 		$(ORFS) run CORNERS=$$corner VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+		$(ORFS) run CORNERS=slow VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+			RUN_LOG_NAME_STEM=7_views_sdc_$$mode || exit 1; \
 	done
 	touch $@
 

@@ -137,8 +137,8 @@ Views
      - abstract of the block: pins, obstructions on M1 to M7, supply pins on M9
    * - ``hutia_eis.v``
      - netlist of the final database
-   * - ``hutia_eis.sdc``
-     - constraints of the final database in ``func`` mode
+   * - ``hutia_eis_func.sdc``, ``hutia_eis_shift.sdc``
+     - constraints of each mode as sign-off times them, written at SS from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the final database, with each port budget's reference pin resolved
    * - ``hutia_eis_slow.lib``, ``hutia_eis_fast.lib``
      - timing models at SS and FF
    * - ``hutia_eis_slow.spef``, ``hutia_eis_fast.spef``

@@ -50,7 +50,6 @@ write_timing_model -library_name ${design}_$view_corner -cell_name $design $view
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
-  file copy -force $results/6_final.sdc $views/$design.sdc
 }
 
 # GENERATOR LINE

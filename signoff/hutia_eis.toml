@@ -94,3 +94,11 @@ built = "build/flow/views/hutia_eis_slow.lib"
 [[rebuilt]]
 committed = "views/hutia_eis_fast.lib"
 built = "build/flow/views/hutia_eis_fast.lib"
+
+[[rebuilt]]
+committed = "views/hutia_eis_func.sdc"
+built = "build/flow/views/hutia_eis_func.sdc"
+
+[[rebuilt]]
+committed = "views/hutia_eis_shift.sdc"
+built = "build/flow/views/hutia_eis_shift.sdc"
