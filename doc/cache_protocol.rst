@@ -180,6 +180,15 @@ reads at most three rows and two words per row, which never puts two
 addresses in one bank, so the split only costs rate when adjacent pixels lie
 far apart in the source, as under a strong zoom out.
 
+With three lanes, the lane group of pixels 15, 16 and 17 of a span holds
+lanes of two spans. The group is decoded as soon as its first span is
+tracked. Its lanes of that span are looked up and issued at once, and its
+lanes of the next span wait, with no lookup and no miss, until the walk has
+pushed that span into tracking. A span leaves tracking when its own last
+pixel has issued. So a straddling group never waits for slots that only its
+older span can free, whatever the number of column groups a span covers.
+The Murphi models have no span tracking and do not cover this wait.
+
 Frame start
 -----------
 
