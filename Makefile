@@ -26,6 +26,7 @@ bench:
 
 function:
 	$(PYTHON) model/test_model.py
+	$(MAKE) --no-print-directory bench-extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 unit: unit-coord unit-front unit-cache unit-top

@@ -467,9 +467,102 @@ def case_regs():
     return case
 
 
+# Each sample has a record of its own, so the pose is checked after every one.
+# The steps are 10, 40,000 (negative read as signed), -10, 30, 2^15 and 2^15 - 1.
+def case_dt_signed():
+    cfg = config((192, 16), (96, 2), 300, t0=fixed(1001), tline=fixed(0.5), gain=1 << 14)
+    case = Case(cfg.gyro_gain)
+    stamps = [1000, 1010, 41010, 41000, 41030, (41030 + 32768) & 0xFFFF, (41030 + 65535) & 0xFFFF, 41129]
+    for n, ts in enumerate(stamps):
+        case.frame(cfg, pre=[(20, (5000, 4000, -3000, ts))], write=n == 0, started=False)
+    poses = [record["pose"] for record in case.frames]
+    expect(poses[2:4] == [poses[1]] * 2 and poses[5] == poses[4] and poses[6] != poses[5],
+           "dt_signed: only the steps of 2^15 - 1 and less may move the pose")
+    return case
+
+
+# The source focal length is 12 and then 24 times the output's, and QREF is the
+# row pose, so the relative rotation is the identity.
+def case_wide_span():
+    case = Case(0x400000)
+    for scale in (12, 24):
+        cfg = config((8160, 64), (96, 2), 700, src_f=700 * scale, t0=fixed(104), tline=0)
+        expect(cfg.fs == 22400 * scale, "wide_span: FS is not the scale times 700 pixels")
+        pre = () if case.frames else samples([100, 110], delay=20)
+        pose = copy.deepcopy(case.pose)
+        for delay, sample in pre:
+            pose.integrate(sample)
+        cfg.qref = pose.row_pose(m.row_time(cfg, 0))[0]
+        record = case.frame(cfg, pre=pre)
+        expect(not record["gyro_timeout"] and not record["history_miss"], "wide_span rows must interpolate")
+    return case
+
+
+def case_stop_again():
+    cfg = config((768, 64), (384, 8), 300, shift=(0.7, -0.4), roll=2.0, t0=fixed(901), tline=fixed(0.5))
+    case = Case(cfg.gyro_gain)
+    record = case.frame(cfg, pre=samples([900, 904, 908], delay=20))
+    expect(not record["gyro_timeout"] and not record["history_miss"], "stop_again rows must interpolate")
+    return case
+
+
+def with_gain(case, cfg):
+    case.pose.gyro_gain = cfg.gyro_gain
+    return cfg
+
+
+# Frames A run with luma rows 2 and on waiting for samples that never come. The
+# START of B behind A, or the LOAD of C, crosses a presetn and then a core
+# reset. B's samples come after its acknowledge, each releasing two rows.
+def case_reset_pending():
+    case = Case(0x400000)
+    for n in range(3):
+        t = 300 + 40 * n
+        cfg = with_gain(case, config((384, 32), (192, 8), 300, shift=(0.6 * n, -0.3), roll=2.0 + n,
+                                     t0=fixed(t + 1), tline=fixed(2)))
+        record = case.frame(cfg, pre=samples([t - 4, t, t + 4], delay=20, phase=n))
+        released = [r[0] == NO_BOUND and r[1] == 0 for r in case.rows[record["row_start"]:]]
+        expect(released == [True] * 3 + [False] * 9, "reset_pending: frame A must hold back luma rows 2 to 7")
+        if n < 2:
+            cfg = with_gain(case, config((384, 32), (192, 4), 260, shift=(-1.9, 1.2), roll=-3.0 + n,
+                                         t0=fixed(t + 1), tline=fixed(2), gain=0x300000))
+            record = case.frame(cfg, during=samples([t - 2, t + 4, t + 8, t + 12], delay=300, phase=n + 0.5),
+                                core_reset=True)
+            expect(not record["gyro_timeout"] and not record["history_miss"], "reset_pending: frame B rows must interpolate")
+        else:
+            cfg = with_gain(case, config((384, 32), (192, 4), 260, t0=fixed(t + 1), tline=fixed(2), gain=0x250000))
+            case.frame(cfg, pre=samples([t, t + 4, t + 8, t + 12], delay=300, phase=n), core_reset=True, started=False)
+    return case
+
+
+# Frames A zoom out and roll, frames B read a narrow source at their own bases
+# and pitch, far from A's planes. The first B is started behind its A, and the
+# second is only loaded.
+def case_late_reads():
+    draw = random.Random(11)
+    case = Case(0x400000)
+    for n in range(2):
+        out_f = draw.uniform(280, 400)
+        roll = math.degrees(draw.uniform(0.35, 0.45)) * draw.choice((1, -1))
+        cfg = config((384, 64), (96, 2), out_f, src_f=out_f * draw.uniform(1.5, 1.8),
+                     shift=(draw.uniform(-20, 20), draw.uniform(-4, 4)), roll=roll, t0=fixed(104), tline=fixed(0.5))
+        case.frame(cfg, pre=() if case.frames else samples([100, 110], delay=20))
+
+        width = draw.choice((96, 192))
+        cfg = config((width, 16), (96, 2), 300, shift=(draw.uniform(-2, 2), draw.uniform(-1, 1)),
+                     roll=draw.uniform(-3, 3), t0=fixed(104), tline=fixed(0.5))
+        cfg.pitch = (width * 16 // 12 + 63) // 64 * 64 + 64 * draw.randint(1, 2)
+        cfg.luma_base = draw.randrange(0x0100000000, 0xFF00000000) & ~0x3F
+        cfg.chroma_base = cfg.luma_base - draw.randrange(0x100000, 0x4000000) & ~0x3F
+        case.frame(cfg.check(), started=n == 0)
+    return case
+
+
 CASES = dict(idle=case_idle, **{"1080p60": case_1080p60}, **{"4k120": case_4k120}, edges=case_edges,
              wrap=case_wrap, core_reset=case_core_reset, apb_reset=case_apb_reset, backpressure=case_backpressure,
-             rotation=case_rotation, errors=case_errors, timeout=case_timeout, regs=case_regs)
+             rotation=case_rotation, errors=case_errors, timeout=case_timeout, regs=case_regs,
+             dt_signed=case_dt_signed, wide_span=case_wide_span, stop_again=case_stop_again,
+             reset_pending=case_reset_pending, late_reads=case_late_reads)
 
 
 def main():

@@ -1,6 +1,17 @@
 `timescale 1ns/1ps
 
+// Sign-off builds the bench without overrides, so the LANES = 3 build of
+// bench-extra sets the DUT's parameter through this define.
+`ifdef HUTIA_TB_LANES
+`define HUTIA_TB_DUT_PARAMETERS #(.LANES(`HUTIA_TB_LANES))
+`else
+`define HUTIA_TB_LANES 2
+`define HUTIA_TB_DUT_PARAMETERS
+`endif
+
 module hutia_tb;
+
+  localparam int LANES = `HUTIA_TB_LANES;
 
   // REGISTER MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -105,7 +116,7 @@ module hutia_tb;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
 
-  hutia_eis dut (
+  hutia_eis `HUTIA_TB_DUT_PARAMETERS dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -378,11 +389,20 @@ module hutia_tb;
   bit slave_arready_random;
   int slave_error_every;
   bit peers_follow_reset;               // the AXI slave and the stream sink share rst_n
+  bit slave_serial;                     // one burst at a time
+  int slave_latency_spread;             // random extra latency per burst, up to this
+  bit slave_several;                    // any plane pair of the list below is accepted
   logic [39:0] luma_base;
   logic [39:0] chroma_base;
   int pitch;
   int src_width;
   int src_height;
+  logic [39:0] allowed_luma [4];
+  logic [39:0] allowed_chroma [4];
+  int allowed_pitch [4];
+  int allowed_width [4];
+  int allowed_height [4];
+  int allowed_count;
 
   logic [39:0] burst_address [64];
   bit          burst_plane [64];
@@ -424,6 +444,39 @@ module hutia_tb;
     src_height = int'(shadow[6'h05][11:0]);
   endtask
 
+  // Adds the registers written before a START or LOAD to the accepted planes.
+  task automatic slave_allow_config();
+    if (allowed_count == 4)
+      fail("more than four accepted plane pairs");
+    allowed_luma[allowed_count] = {shadow[6'h09][7:0], shadow[6'h08][31:6], 6'b0};
+    allowed_chroma[allowed_count] = {shadow[6'h0B][7:0], shadow[6'h0A][31:6], 6'b0};
+    allowed_pitch[allowed_count] = int'({shadow[6'h0C][19:6], 6'b0});
+    allowed_width[allowed_count] = int'(shadow[6'h04][12:0]);
+    allowed_height[allowed_count] = int'(shadow[6'h05][11:0]);
+    allowed_count++;
+  endtask
+
+  task automatic slave_find(input logic [39:0] address, input int entry, output bit found);
+    longint offset;
+    int rows;
+    int column;
+    found = 1'b0;
+    for (int c = 0; c < allowed_count && !found; c++)
+      for (int plane = 0; plane < 2 && !found; plane++) begin
+        offset = longint'(address) - longint'(plane == 0 ? allowed_luma[c] : allowed_chroma[c]);
+        rows = plane == 0 ? allowed_height[c] : allowed_height[c] / 2;
+        if (offset >= 0 && allowed_pitch[c] > 0 && offset < longint'(allowed_pitch[c]) * longint'(rows)) begin
+          column = int'(offset % longint'(allowed_pitch[c]));
+          if (column % 64 == 0 && column / 64 < allowed_width[c] / 48) begin
+            found = 1'b1;
+            burst_plane[entry] = plane[0];
+            burst_row[entry] = int'(offset / longint'(allowed_pitch[c]));
+            burst_word[entry] = column / 16;
+          end
+        end
+      end
+  endtask
+
   task automatic slave_accept(input logic [39:0] address, input logic [7:0] length);
     int entry;
     longint offset;
@@ -439,7 +492,9 @@ module hutia_tb;
       fail($sformatf("burst at 0x%010h crosses a 4 KB boundary", address));
     if (address[5:0] != 6'd0)
       fail($sformatf("burst at 0x%010h is not 64-byte aligned", address));
-    for (int plane = 0; plane < 2; plane++) begin
+    if (slave_several)
+      slave_find(address, entry, found);
+    else for (int plane = 0; plane < 2; plane++) begin
       offset = longint'(address) - longint'(plane == 0 ? luma_base : chroma_base);
       rows = plane == 0 ? src_height : src_height / 2;
       if (offset >= 0 && pitch > 0 && offset < longint'(pitch) * longint'(rows)) begin
@@ -453,10 +508,16 @@ module hutia_tb;
         end
       end
     end
-    if (!found)
+    if (!found && slave_several)
+      fail($sformatf("burst at 0x%010h is outside the planes of every current or queued frame", address));
+    else if (!found)
       fail($sformatf("burst at 0x%010h is outside both planes", address));
     burst_address[entry] = address;
     burst_due[entry] = cycle + slave_latency;
+    // The product of two draws keeps most bursts near the short end, so a run
+    // with long bursts among them stays short.
+    if (slave_latency_spread > 0)
+      burst_due[entry] += int'($urandom_range(slave_latency_spread) * $urandom_range(slave_latency_spread)) / slave_latency_spread;
     burst_error[entry] = slave_error_every > 0 && burst_number % slave_error_every == slave_error_every - 1;
     burst_number++;
     burst_tail++;
@@ -480,7 +541,8 @@ module hutia_tb;
     end else begin
       if (m_axi_arvalid && m_axi_arready)
         slave_accept(m_axi_araddr, m_axi_arlen);
-      m_axi_arready <= #CLK_SKEW !slave_arready_random || $urandom_range(3) != 0;
+      if (!slave_serial)
+        m_axi_arready <= #CLK_SKEW !slave_arready_random || $urandom_range(3) != 0;
 
       if (m_axi_rvalid && m_axi_rready) begin
         if (m_axi_rresp != 2'b00)
@@ -507,6 +569,10 @@ module hutia_tb;
           m_axi_rresp <= #CLK_SKEW 2'b00;
         end
       end
+
+      // the next address only after the last beat of the previous burst
+      if (slave_serial)
+        m_axi_arready <= #CLK_SKEW burst_head == burst_tail;
     end
   end
 
@@ -1375,6 +1441,259 @@ module hutia_tb;
     check_frame(3, 4);
   endtask
 
+  // RUNS OUTSIDE SIGN-OFF
+  task automatic run_dt_signed();
+    write_config(0);
+    load_config();
+    for (int f = 0; f < frame_total; f++) begin
+      $display("sample %0d, timestamp %0d", f, frame_word(f, F_NEWEST_TS));
+      send_pre(f);
+      wait_pose(f);
+    end
+    if (ar_total != 0 || beat_count != 0)
+      fail("dt_signed: samples alone started a read or a beat");
+  endtask
+
+  task automatic run_wide_span();
+    if (LANES != 3)
+      fail($sformatf("wide_span runs on three lanes, the bench was built with %0d", LANES));
+    apb_expect(ID, 32'h4845_0000 + 32'(LANES));
+    slave_latency = 20;
+    run_frame(0, 1, 20000);
+    run_frame(1, 2, 20000);
+  endtask
+
+  // Engine state at each pclk edge. No clk edge or clk-side input change lines
+  // up with a pclk edge, so the value at the edge that samples PRDATA is exact.
+  int outstanding_at_edge;
+  bit arvalid_at_edge;
+  bit tvalid_at_edge;
+  bit idle_held;                         // IDLE read 1 and STOP has stayed 1 since
+
+  always @(posedge pclk) begin
+    outstanding_at_edge = burst_tail - burst_head;
+    arvalid_at_edge = m_axi_arvalid;
+    tvalid_at_edge = m_axis_tvalid;
+  end
+
+  always @(posedge clk)
+    if (idle_held && rst_n && (m_axi_arvalid || m_axis_tvalid)) begin
+      fail($sformatf("IDLE read 1 under STOP, then ARVALID %b TVALID %b", m_axi_arvalid, m_axis_tvalid));
+      idle_held = 1'b0;
+    end
+
+  task automatic check_idle_read(input logic [31:0] status, input string when);
+    if (!status[1])
+      return;
+    if (outstanding_at_edge != 0 || arvalid_at_edge || tvalid_at_edge)
+      fail($sformatf("IDLE read 1 %s with %0d reads outstanding, ARVALID %b, TVALID %b",
+                     when, outstanding_at_edge, arvalid_at_edge, tvalid_at_edge));
+    idle_held = 1'b1;
+  endtask
+
+  task automatic poll_idle(input string when);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      check_idle_read(status, when);
+      polls++;
+      if (polls > 200)
+        fail($sformatf("STATUS 0x%08h never showed IDLE %s", status, when));
+    end while (!status[1]);
+  endtask
+
+  // A transfer whose setup phase starts at once, just after a pclk edge. It
+  // returns just after the edge that completes it, with PSEL still 1.
+  task automatic apb_chained(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    apb_pprot = 3'h0;
+    @(posedge pclk);
+    #APB_SKEW;
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (!apb_pready || apb_pslverr)
+      fail($sformatf("chained APB transfer to 0x%03h: PREADY %b PSLVERR %b", address, apb_pready, apb_pslverr));
+    read_data = apb_prdata;
+    #APB_SKEW;
+    apb_penable = 1'b0;
+    if (write)
+      shadow[address[7:2]] = data;
+  endtask
+
+  // CTRL = 0 and CTRL = STOP complete width pclk cycles apart, and STATUS is
+  // read in the transfer right after.
+  task automatic stop_gap(input int width, output logic [31:0] status);
+    logic [31:0] unused;
+    apb_owned = 1'b1;
+    @(posedge pclk);
+    #APB_SKEW;
+    idle_held = 1'b0;
+    apb_chained(1'b1, CTRL, 32'h0, unused);
+    if (width > 2) begin
+      apb_psel = 1'b0;
+      repeat (width - 2) @(posedge pclk);
+      #APB_SKEW;
+    end
+    apb_chained(1'b1, CTRL, STOP, unused);
+    apb_chained(1'b0, STATUS, 32'h0, status);
+    apb_psel = 1'b0;
+    apb_owned = 1'b0;
+  endtask
+
+  task automatic run_stop_again();
+    logic [31:0] status;
+    int width;
+    write_config(0);
+    load_config();
+    send_pre(0);
+    start_frame();
+    expect_frames(0, 0);
+    wait_beats(10, 10000);
+    apb_write(CTRL, STOP);
+    poll_idle("after STOP");
+    for (int t = 0; t < 60; t++) begin
+      width = 2 + t % 5;
+      repeat ($urandom_range(7)) @(posedge pclk);
+      stop_gap(width, status);
+      check_idle_read(status, $sformatf("at once after STOP was 0 for %0d pclk cycles (try %0d)", width, t));
+      poll_idle($sformatf("after STOP was 0 for %0d pclk cycles (try %0d)", width, t));
+    end
+    if (expect_index == expect_end)
+      fail("stop_again: the frame ended before the last try");
+    idle_held = 1'b0;
+    apb_write(CTRL, 32'h0);
+    wait_all(30000);
+    check_frame(0, 1);
+  endtask
+
+  task automatic apb_reset_pulse(input int length);
+    @(posedge pclk);
+    #APB_SKEW;
+    presetn = 1'b0;
+    repeat (length) @(posedge pclk);
+    #APB_SKEW;
+    presetn = 1'b1;
+  endtask
+
+  // Frame A holds back most of its rows, so the START of B or the LOAD
+  // behind it stays pending across presetn and then rst_n.
+  task automatic run_reset_pending();
+    logic [31:0] status;
+    int polls;
+    int a;
+    int b;
+    for (int n = 0; n < frame_total / 2; n++) begin
+      a = 2 * n;
+      b = 2 * n + 1;
+      write_config(a);
+      load_config();
+      send_pre(a);
+      start_frame();
+      expect_frames(a, a);
+      wait_beats(3 * frame_word(a, F_ROW_BEATS), 10000);
+
+      write_config(b);
+      slave_take_config();
+      apb_write(CTRL, frame_word(b, F_BEAT_COUNT) > 0 ? START : LOAD);
+      apb_read(STATUS, status);
+      if (!status[0])
+        fail($sformatf("request %0d behind frame A did not read PENDING", b));
+      wait_cycles($urandom_range(100, 30));
+      apb_reset_pulse($urandom_range(8, 3));
+      apb_read(STATUS, status);
+      if (!status[0])
+        fail($sformatf("request %0d did not read PENDING after presetn", b));
+      repeat ($urandom_range(40)) @(posedge pclk);
+      core_reset(10);
+      expect_frames(b, b);
+
+      // PENDING clears only with the acknowledge, which starts B or takes the LOAD
+      polls = 0;
+      do begin
+        apb_read(STATUS, status);
+        polls++;
+        if (polls > 200)
+          fail($sformatf("request %0d still PENDING long after the core reset", b));
+      end while (status[0]);
+      // B waits for its samples, so it is still in progress once the status crossing has run
+      repeat (30) @(posedge pclk);
+      if (frame_word(b, F_BEAT_COUNT) > 0) begin
+        apb_read(STATUS, status);
+        if (!status[2] || status[31:16] !== 16'h0)
+          fail($sformatf("STATUS 0x%08h: PENDING cleared after the core reset, but frame %0d is not in progress", status, b));
+        send_in(b);
+        wait_gyro();
+        wait_all(20000);
+        check_frame(b, 1);
+      end else begin
+        send_pre(b);
+        wait_pose(b);
+        wait_status(32'hFFFF_0004, 32'h0, 10, "no frame after the LOAD");
+      end
+    end
+  endtask
+
+  // No read for this long and none outstanding
+  task automatic wait_reads_drained(input int quiet);
+    int start;
+    int reads;
+    start = cycle;
+    reads = ar_total;
+    while (cycle - start < quiet || burst_head != burst_tail) begin
+      @(posedge clk);
+      if (ar_total != reads) begin
+        start = cycle;
+        reads = ar_total;
+      end
+    end
+  endtask
+
+  // The slave accepts the planes of A and of the frame queued behind it, and
+  // only A's after a LOAD. B's planes lie far from A's, so a late read of A
+  // with B's bases falls outside them.
+  task automatic run_late_reads();
+    logic [31:0] status;
+    int a;
+    int b;
+    bit queued;
+    slave_serial = 1'b1;
+    slave_latency = 40;
+    slave_latency_spread = 120;
+    slave_several = 1'b1;
+    for (int n = 0; n < frame_total / 2; n++) begin
+      a = 2 * n;
+      b = 2 * n + 1;
+      queued = frame_word(b, F_BEAT_COUNT) > 0;
+      write_config(a);
+      load_config();
+      send_pre(a);
+      allowed_count = 0;
+      slave_allow_config();
+      start_frame();
+      expect_frames(a, queued ? b : a);
+      wait_beats(2, 20000);
+      write_config(b);
+      if (queued)
+        slave_allow_config();
+      apb_write(CTRL, queued ? START : LOAD);
+      apb_read(STATUS, status);
+      if (!status[0] || !status[2])
+        fail($sformatf("STATUS 0x%08h: the request during frame %0d is not PENDING behind it", status, a));
+      wait_all(30000);
+      wait_reads_drained(1000);
+      $display("frame %0d complete, reads drained at cycle %0d, %0d bursts read", queued ? b : a, cycle, burst_head);
+      check_frame(queued ? b : a, queued ? b + 1 : a + 1);
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     rst_n = 1'b0;
@@ -1404,6 +1723,11 @@ module hutia_tb;
     slave_gaps = 1'b0;
     slave_arready_random = 1'b0;
     slave_error_every = 0;
+    slave_serial = 1'b0;
+    slave_latency_spread = 0;
+    slave_several = 1'b0;
+    allowed_count = 0;
+    idle_held = 1'b0;
     peers_follow_reset = 1'b1;
     burst_head = 0;
     burst_tail = 0;
@@ -1476,6 +1800,11 @@ module hutia_tb;
       "errors": run_errors();
       "timeout": run_timeout();
       "regs": run_regs();
+      "dt_signed": run_dt_signed();
+      "wide_span": run_wide_span();
+      "stop_again": run_stop_again();
+      "reset_pending": run_reset_pending();
+      "late_reads": run_late_reads();
       default: fail({"unknown test ", test});
     endcase
 
