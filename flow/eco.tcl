@@ -26,8 +26,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-set hold_floor [expr {min([sta::worst_slack -min], 0.0)}]
-set hold_tns_floor [sta::total_negative_slack -min]
 
 # LAYOUT BEFORE
 # Every change below keeps each cell's outline, origin and pin shapes, and
@@ -50,137 +48,165 @@ proc layout_snapshot {block} {
 }
 set layout_before [layout_snapshot $block]
 
-# SETUP BY VT SWAP
-# Data path cells of the violating paths are swapped to their SLVT twins, which
-# have the outline and pin shapes of the LVT cells, one at a time. A swap is
-# kept only if setup TNS improves, setup WNS does not get worse, and hold
-# neither drops below its worst before the ECO (or zero) nor loses TNS.
-# Swapping through odb keeps the extracted parasitics of every net. The
-# resizer's vt_swap move was not used: it estimates each net it touches from
-# placement, and in run final-5 it judged -22.1 ps and -0.57 ns where the
-# extracted wires gave -28.5 ps and -1.33 ns. Flops stay LVT, as the plan's
-# Vt mix has them, and clock gates stay LVT, since they move clock arrivals.
-# The resizer also started and ended an incremental global route around its
-# swaps, which rerouted the swapped cells' nets and left 243 of them open in
-# run final-5. No global router runs here.
-proc try_slvt {inst hold_floor hold_tns_floor} {
-  set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base] || [$master isSequential]
-      || [string match "ICG*" [$master getName]]} {
-    return 0
+# VT SWAPS
+# Cells are swapped through odb to a twin of another Vt, which has the same
+# outline and pin shapes, so every wire and the extracted parasitics of every
+# net stay. The resizer's vt_swap move was not used: it estimates each net it
+# touches from placement, and in run final-5 it judged -22.1 ps and -0.57 ns
+# where the extracted wires gave -28.5 ps and -1.33 ns. It also started and
+# ended an incremental global route, which left 243 nets open there. No
+# global router runs here. Clock gates are never swapped.
+proc vt_twin {inst vt} {
+  set name [[$inst getMaster] getName]
+  if {[string match "ICG*" $name] || ![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $name -> base old] || $old eq $vt} {
+    return "NULL"
   }
-  set twin [[ord::get_db] findMaster ${base}SL]
+  return [[ord::get_db] findMaster ${base}$vt]
+}
+
+# A swap is kept only if the TNS of its own side improves, its WNS does not
+# get worse, and the other side neither drops below its worst before the swap
+# (or zero) nor loses TNS.
+proc try_swap {inst vt side} {
+  set twin [vt_twin $inst $vt]
   if {$twin eq "NULL"} {
     return 0
   }
-  set wns [sta::worst_slack -max]
-  set tns [sta::total_negative_slack -max]
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set master [$inst getMaster]
+  set wns [sta::worst_slack -$side]
+  set tns [sta::total_negative_slack -$side]
+  set other_floor [expr {min([sta::worst_slack -$other], 0.0)}]
+  set other_tns [sta::total_negative_slack -$other]
   $inst swapMaster $twin
-  if {[sta::total_negative_slack -max] > $tns && [sta::worst_slack -max] >= $wns
-      && [sta::worst_slack -min] >= $hold_floor && [sta::total_negative_slack -min] >= $hold_tns_floor} {
+  if {[sta::total_negative_slack -$side] > $tns && [sta::worst_slack -$side] >= $wns
+      && [sta::worst_slack -$other] >= $other_floor && [sta::total_negative_slack -$other] >= $other_tns} {
     return 1
   }
   $inst swapMaster $master
   return 0
 }
 
-set tried [dict create]
-set swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-  set kept 0
+# Buffers that clock a register, from its clock pin back to the root, through
+# clock gates
+proc clock_buffers {inst} {
+  set buffers {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set name [[$cell getMaster] getName]
+    if {[string match "BUF*" $name]} {
+      lappend buffers $cell
+      set iterm [$cell findITerm A]
+    } elseif {[string match "ICG*" $name]} {
+      set iterm [$cell findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
 
-  # Path objects go stale once a swap changes the timing, so each path's
-  # data path cells are listed before any swap.
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+# Each instance once, in the order of its name, so that a run repeats
+# exactly
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+
+# The cells of each violating path, found before any swap, since a swap
+# invalidates the path objects: its data path cells and launch flop, the
+# buffers of its launch clock and the buffers of its capture clock.
+proc path_cells {side} {
+  set data {}
+  set launch {}
+  set capture {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set start [get_full_name [get_property $path_end startpoint]]
     set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-    if {$end_cell ne ""} {
-      set end_cell [get_full_name $end_cell]
-    }
+    set in_clock 0
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [get_full_name $cell] ne $end_cell} {
-        lappend candidates $cell
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq ""} {
+        continue
+      }
+      if {!$in_clock} {
+        lappend data $inst
+      } elseif {[string match "BUF*" [[$inst getMaster] getName]]} {
+        lappend launch $inst
       }
       if {[get_full_name $pin] eq $start} {
-        break
+        set in_clock 1
       }
     }
-  }
-
-  foreach cell $candidates {
-    set name [get_full_name $cell]
-    if {![dict exists $tried $name]} {
-      dict set tried $name 1
-      incr kept [try_slvt [sta::sta_to_db_inst $cell] $hold_floor $hold_tns_floor]
+    if {$end_cell ne ""} {
+      lappend capture {*}[clock_buffers [sta::sta_to_db_inst $end_cell]]
     }
   }
-  incr swaps $kept
-  puts "eco.tcl: round $round, [dict size $tried] cells tried, $kept swapped to SLVT"
+  return [list [by_name $data] [by_name $launch] [by_name $capture]]
+}
+
+# SETUP
+# Data path cells and flops go to SLVT, launch clock buffers to SLVT (earlier)
+# and capture clock buffers to RVT (later), in rounds until none is kept.
+set setup_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [path_cells max] data launch capture
+  set kept 0
+  foreach inst [concat $data $launch] {
+    incr kept [try_swap $inst SL max]
+  }
+  foreach inst $capture {
+    incr kept [try_swap $inst R max]
+  }
+  incr setup_swaps $kept
+  puts "eco.tcl: setup round $round, [llength $data] data, [llength $launch] launch and [llength $capture] capture clock cells, $kept swapped"
   if {$kept == 0} {
     break
   }
 }
-puts "eco.tcl: $swaps cells swapped to SLVT"
 
-# HOLD BY VT SWAP
+# HOLD
 # The hold buffers of eco_hold.tcl are switched off, so hold misses that
-# routing leaves are met here where they can be: SLVT cells on the data path
-# of a violating path go back to their LVT twins, which are slower and have
-# the same outline and pins. A swap is kept only if hold TNS improves, hold
-# WNS does not get worse, and setup neither drops below its worst after the
-# swaps above (or zero) nor loses TNS.
-proc try_lvt {inst setup_floor setup_tns_floor} {
-  set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> base] || [$master isSequential]
-      || [string match "ICG*" [$master getName]]} {
-    return 0
-  }
-  set twin [[ord::get_db] findMaster ${base}L]
-  if {$twin eq "NULL"} {
-    return 0
-  }
-  set wns [sta::worst_slack -min]
-  set tns [sta::total_negative_slack -min]
-  $inst swapMaster $twin
-  if {[sta::total_negative_slack -min] > $tns && [sta::worst_slack -min] >= $wns
-      && [sta::worst_slack -max] >= $setup_floor && [sta::total_negative_slack -max] >= $setup_tns_floor} {
-    return 1
-  }
-  $inst swapMaster $master
-  return 0
-}
-
-set setup_floor [expr {min([sta::worst_slack -max], 0.0)}]
-set setup_tns_floor [sta::total_negative_slack -max]
-set hold_candidates {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set start [get_full_name [get_property $path_end startpoint]]
-  set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-  if {$end_cell ne ""} {
-    set end_cell [get_full_name $end_cell]
-  }
-  foreach pin [[$path_end path] pins] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [get_full_name $cell] ne $end_cell} {
-      lappend hold_candidates $cell
-    }
-    if {[get_full_name $pin] eq $start} {
-      break
+# routing leaves are met here where they can be: data path cells and launch
+# clock buffers go to LVT, or RVT, (later) and capture clock buffers to SLVT
+# (earlier).
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [path_cells min] data launch capture
+  set kept 0
+  foreach inst [concat $data $launch] {
+    if {[try_swap $inst L min]} {
+      incr kept
+    } else {
+      incr kept [try_swap $inst R min]
     }
   }
-}
-set lvt_swaps 0
-set hold_tried [dict create]
-foreach cell $hold_candidates {
-  set name [get_full_name $cell]
-  if {![dict exists $hold_tried $name]} {
-    dict set hold_tried $name 1
-    incr lvt_swaps [try_lvt [sta::sta_to_db_inst $cell] $setup_floor $setup_tns_floor]
+  foreach inst $capture {
+    incr kept [try_swap $inst SL min]
+  }
+  incr hold_swaps $kept
+  puts "eco.tcl: hold round $round, [llength $data] data, [llength $launch] launch and [llength $capture] capture clock cells, $kept swapped"
+  if {$kept == 0} {
+    break
   }
 }
-puts "eco.tcl: [dict size $hold_tried] cells on hold misses tried, $lvt_swaps swapped to LVT"
+puts "eco.tcl: $setup_swaps swaps for setup, $hold_swaps for hold"
 
 # LAYOUT AFTER
 set layout_after [layout_snapshot $block]
