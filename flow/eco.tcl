@@ -161,6 +161,14 @@ proc path_cells {side} {
   return [list [by_name $data] [by_name $launch] [by_name $capture]]
 }
 
+# MARGINS
+# The swaps aim 2 ps past setup and 3 ps past hold. Sign-off reads the port
+# budgets against its own register nearest the mean arrival, one corner a
+# session, and in run rel-2 it read hold at FF 0.46 ps worse than this
+# two-corner session (an input port path, -0.32 ps against +0.14 ps).
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 11 [all_clocks]
+
 # SETUP
 # Data path cells and flops go to SLVT, launch clock buffers to SLVT (earlier)
 # and capture clock buffers to RVT (later), in rounds until none is kept.
@@ -207,6 +215,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "eco.tcl: $setup_swaps swaps for setup, $hold_swaps for hold"
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # LAYOUT AFTER
 set layout_after [layout_snapshot $block]
