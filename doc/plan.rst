@@ -314,10 +314,10 @@ Floorplan
 - The core is a rectangle twice as wide as tall at 54% utilization (cells, taps and macros over the core on the placed database before clock tree synthesis). The plan's first estimate, about 9,000 um2 of placed logic and 5,618 um2 of SRAM, gave a core near 234 x 117 um. At RTL freeze the measured placed area is 18,824 um2 (run ``place-1``, after detailed placement: cells, taps and the eight SRAMs). 18,824 um2 / 0.54 = 34,859 um2 of core. The RTL changes after freeze (the clocking revision and the pipelining of the pose unit and the sampler) place at 56.42% of this core (run ``rel-1``; 56.16% in run ``p1``), above the 54% +/- 2 that the floorplan check holds, and the miss is listed. The die is what integration sees, so the die is the 2:1 rectangle: 270.54 x 135.27 um (36,597 um2), with a core of 266.22 x 130.95 um (4,930 sites by 485 rows, 34,862 um2) 2.16 um inside its edges.
 - The eight SRAMs stand in one row in the south half as four facing pairs (one MY, one R0, pins toward a shared channel of 15 um that holds the bank registers, since narrower rows beside a macro get no taps). Pairs stand back to back 2 um apart under a hard blockage, so the row is about 200 um long and centred. Its bottom edge is about 12 um above the core edge, which leaves a band for the AXI port registers and the fill data bus. M5 to M7 route over the macros, whose obstructions cover M1 to M4.
 - North of the row's centre sit the gather crossbar and the sampler lanes, so read data travels at most about 100 um. North of the row's east half sit the tags, prefetcher, fetch queue and fill scheduler, near the AR and R pins. The packer sits north of the row's west end, and its output and skid registers sit in the south band under the AXI4-Stream pins. The coordinate generator sits above the sampler. The pose unit and APB registers sit at the west edge next to their pins, with the homography unit between them and the coordinate generator.
-- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. It swaps combinational cells of the violating setup paths to their SLVT twins, and SLVT cells of violating hold paths back to LVT, which have the same outline and pin shapes, so no wire moves. A swap is kept only if the slack it is for improves and the other gets no worse. Flops and clock gates stay LVT. Hold buffers with a route of their nets are written in the ECO but switched off, because the router finds about 2,800 spacing violations on a routed database that it reads back, edited or not (*Release run rel-1*). Fill cells go in after the ECO.
+- Detailed routing runs the router's stock schedule pass by pass in one session, until no violation is left. A timing ECO then works on the routed database with parasitics extracted from its wires. It swaps cells to a twin of another Vt, which has the same outline and pin shapes, so no wire moves. On a violating setup path the data path cells and flops go to SLVT, the launch clock's buffers to SLVT and the capture clock's buffers to RVT, and on a violating hold path the reverse. A swap is kept only if the slack it is for improves and the other gets no worse. Clock gates are never swapped. Hold buffers with a route of their nets are written in the ECO but switched off, because the router finds about 2,800 spacing violations on a routed database that it reads back, edited or not (*Release run rel-1*). Fill cells go in after the ECO.
 - Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps whose M9 shapes are the block's supply pins. SRAM pins on M4 are reached by a macro grid. Static IR drop is at most 2% per rail with 4 mW per SRAM.
 - Pins: both 128-bit interfaces on the south edge in the NoC bridge's order, west to east AXI4-Stream, AR, R, each LSB first (323 pins). Gyro, APB, clocks, resets and test ports on the west edge.
-- Vt mix is LVT for flops, clock buffers and most logic, SLVT at most 35% of cells.
+- Vt mix is LVT for flops, clock buffers and most logic, SLVT at most 35% of cells. Only the timing ECO puts flops in SLVT and clock buffers in SLVT or RVT.
 
 RTL freeze
 ----------
