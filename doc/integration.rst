@@ -3,7 +3,7 @@ hutia-eis integration notes
 
 hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-Unless a line names another run, figures are from run ``rel-1``, the database of release 1.0, whose views are in ``views/``.
+Unless a line names another run, figures are from run ``rel-2``, whose views are in ``views/``. Release 1.0 is run ``rel-1``.
 
 Outline and pins
 ----------------
@@ -31,8 +31,8 @@ Clocks
      - APB registers, asynchronous to ``clk``
 
 - Every crossing between the two clocks is inside the block and bounded by ``set_max_delay`` of 1 ns in the block's constraints. The chip needs no synchronizer of its own.
-- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``rel-1`` the mean arrival at the registers of ``clk`` was 0.485 ns after the port at SS, 0.361 ns at TT and 0.291 ns at FF, and at the registers of ``pclk`` 0.217 ns at SS.
-- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``rel-1`` every port register of ``clk`` was within 27.7 ps of the mean at SS, 20.7 ps at TT and 19.1 ps at FF, and every port register of ``pclk`` within 7 ps.
+- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``rel-2`` the mean arrival at the registers of ``clk`` was 0.505 ns after the port at SS, 0.376 ns at TT and 0.305 ns at FF, and at the registers of ``pclk`` 0.212 ns at SS.
+- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``rel-2`` every port register of ``clk`` was within 46.8 ps of the mean at SS, 33.9 ps at TT and 31.3 ps at FF, and every port register of ``pclk`` within 9 ps.
 
 Port budgets
 ------------
@@ -70,7 +70,7 @@ Resets
 
 - ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the chip need not synchronize the release. ``test_mode`` bypasses both synchronizers.
 - ``presetn`` must stay low for at least two ``pclk`` cycles.
-- Either reset may be asserted alone. What each does to the other domain, and what an access in the first cycle after it sees, is specified in *hutia-eis interface specification*, Resets. The testbench covers each reset alone in mid-traffic (``test=core_reset``, ``test=apb_reset``).
+- Either reset may be asserted alone. What each does to the other domain, and what an access in the first cycle after it sees, is specified in *hutia-eis interface specification*, Resets. The testbench covers each reset alone in mid-traffic (``test=core_reset``, ``test=apb_reset``), and a request pending across ``presetn`` with ``rst_n`` after it (``reset_pending`` of ``make bench-extra``).
 - The AXI4 read port and the AXI4-Stream port share ``rst_n`` with the interconnect's read port and the encoder's sink, as the AMBA rule for the two ends of an interface requires. Where the chip cannot reset those with the block, a core reset alone must follow the stop procedure below, or beats owed on the read port land in the next frame.
 
 Stop and idle
@@ -85,12 +85,12 @@ Supplies and IR drop
 
 - One supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS). The block's supply pins are its M9 straps, which the chip grid connects from above.
 - The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps. The SRAMs' M4 supply pins are reached by a macro grid.
-- Static IR drop was 1.18% (8.28 mV) on VDD and 1.18% (8.25 mV) on VSS in run ``rel-1``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
+- Static IR drop was 1.18% (8.28 mV) on VDD and 1.37% (9.58 mV) on VSS in run ``rel-2``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
 
 Power
 -----
 
-Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``rel-1``):
+Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``rel-2``):
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +99,13 @@ Standard-cell power at TT with the final SPEF, from the netlist's activity in ea
      - share of the 4K120 load
      - specification
    * - idle (no frame, gyro integrating at 8 kHz)
-     - 11.5%
+     - 12.2%
      - at most 15%
    * - 1080p60 preview
-     - 21.9%
+     - 22.5%
      - at most 30%
    * - 4K120
-     - 16.768 mW (the load itself)
+     - 16.745 mW (the load itself)
      -
 
 SRAM power is not in these figures. The SRAM model has only a typical Liberty view, so any SRAM power figure, and the 4 mW per SRAM used for the IR drop, is an estimate.
@@ -146,9 +146,9 @@ Views
 
 Each timing model is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the chip level look better than it is.
 
-In run ``rel-1`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 5.0 ps of it, but the earliest are 15 to 32 ps later at SS and 4 to 16 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs.
+In run ``rel-2`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 2.7 ps of it, but the earliest are 18 to 33 ps later at SS and 8 to 17 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs. The SDC of each mode carries the block's own derates and budgets as sign-off timed them.
 
 What is not signed off
 ----------------------
 
-The sign-off command passes on run ``rel-1`` (see the README for its verdict and commit). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.42% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates, and the worst hold path at FF (+1.15 ps) ends at an SRAM data pin.
+The sign-off command passes on run ``rel-2`` (see the README for its verdict and commit). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.16% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates. The worst hold path at FF (+0.1 ps) is an input port path, from ``m_axi_rdata[118]`` to ``cache.fetch.read_data[118]``, and the worst setup path at SS (+2.1 ps) is inside the pose unit, so the block leaves no margin of its own on these paths.
