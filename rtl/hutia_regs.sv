@@ -247,7 +247,7 @@ module hutia_regs
   logic    request_busy_sync;
   logic    request_open;             // core out of reset
   logic    request_open_sync;
-  logic    request_open_delay;
+  logic    request_open_ack;
   logic    request_clear;
   logic    command;
   logic    held_clk;
@@ -259,21 +259,18 @@ module hutia_regs
 
   // The handshake runs on through an APB reset, so the request stays up
   // until the core acknowledges it even if a core reset follows. It is
-  // cleared only while the core is also seen in reset, as at power-up.
-  // The core reset counts only once it is seen on two successive edges, so a
-  // core reset asserted after presetn is released is seen at least one edge
-  // after the APB reset has ended, even with either synchronizer a cycle late.
+  // cleared when the APB reset meets the core in reset, as at power-up.
   hutia_sync request_open_sync_stage (
     .clk(pclk),
     .d  (request_open),
     .q  (request_open_sync)
   );
 
-  always_ff @(posedge pclk) begin
-    request_open_delay <= request_open_sync;
-  end
+  assign request_clear = !apb_reset_n && !request_open_sync;
 
-  assign request_clear = !apb_reset_n && !request_open_sync && !request_open_delay;
+  always_ff @(posedge pclk) begin
+    request_open_ack <= request_open_sync && apb_reset_n;
+  end
 
   always_ff @(posedge pclk) begin
     if (request_clear) begin
@@ -306,6 +303,9 @@ module hutia_regs
   logic       request_sync;
   logic       request_ack;
   logic       request_busy;
+  logic       request_open_ack_sync;
+  logic [1:0] open_ack_delay;
+  logic       request_ready;          // APB side has decided on the request
   logic       claimed;
   logic       acknowledge;
   logic       core_config_clk;
@@ -333,7 +333,32 @@ module hutia_regs
     .q  ({request_busy_sync, request_ack_sync})
   );
 
-  assign claimed = request_busy || (request_sync && !request_ack);
+  // CLAIM AFTER A CORE RESET
+  // The APB side answers the out-of-reset level only outside its own reset.
+  // If that answer is low when the core leaves reset, the APB side has seen
+  // the reset or is in reset itself, so nothing is claimed until the answer
+  // is seen high again, after the APB side has kept or cleared the request.
+  // The answer leaves at least one pclk edge after that decision and passes
+  // one register more than the request, so the request seen then is never
+  // older than the decision.
+  hutia_sync request_open_ack_sync_stage (
+    .clk(clk),
+    .d  (request_open_ack),
+    .q  (request_open_ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    open_ack_delay <= {open_ack_delay[0], request_open_ack_sync};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      request_ready <= 1'b0;
+    else
+      request_ready <= request_ready || (request_open_ack_sync && (&open_ack_delay));
+  end
+
+  assign claimed = request_busy || (request_sync && !request_ack && request_ready);
   assign acknowledge = claimed && frame_ready && (!held_start || !stop);
 
   always_ff @(posedge clk) begin
