@@ -558,11 +558,38 @@ def case_late_reads():
     return case
 
 
+# Frame 0 is the START that both resets must drop. Its rows wait only for the
+# local time, which a core reset restarts from 0, so they are released about
+# TIMEOUT cycles after the reset. Each try ends with a normal frame of its own.
+def case_reset_both():
+    cfg = config((192, 16), (96, 2), 300, shift=(0.4, -0.2), roll=1.5, t0=fixed(5), tline=0, timeout=100, tick=1)
+    case = Case(cfg.gyro_gain)
+    record = case.frame(cfg, core_reset=True)
+    expect(record["gyro_timeout"] and not record["history_miss"] and record["beat_count"] == 24,
+           "reset_both frame 0 must be 24 beats released by the local time")
+    case.rows[record["row_start"]:] = [(NO_BOUND, 0, 0)] * (len(case.rows) - record["row_start"])
+    for n in range(8):
+        cfg = config((384, 32), (192, 8), 300, shift=(0.8 - 0.2 * n, 0.4), roll=2.0 - 0.5 * n, t0=fixed(201), tline=fixed(0.5))
+        record = case.frame(cfg, pre=samples([200, 204, 208], delay=20, phase=n), core_reset=True)
+        expect(not record["gyro_timeout"] and not record["history_miss"], "reset_both normal frames must interpolate")
+    return case
+
+
+# Nothing runs until the START of the one frame, well after the power-up reset
+def case_power_up():
+    cfg = config((192, 16), (96, 2), 300, shift=(0.3, 0.2), roll=1.0, t0=fixed(101), tline=fixed(0.5))
+    case = Case(cfg.gyro_gain)
+    record = case.frame(cfg, pre=samples([100, 104, 108], delay=20))
+    expect(not record["gyro_timeout"] and not record["history_miss"], "power_up rows must interpolate")
+    return case
+
+
 CASES = dict(idle=case_idle, **{"1080p60": case_1080p60}, **{"4k120": case_4k120}, edges=case_edges,
              wrap=case_wrap, core_reset=case_core_reset, apb_reset=case_apb_reset, backpressure=case_backpressure,
              rotation=case_rotation, errors=case_errors, timeout=case_timeout, regs=case_regs,
              dt_signed=case_dt_signed, wide_span=case_wide_span, stop_again=case_stop_again,
-             reset_pending=case_reset_pending, late_reads=case_late_reads)
+             reset_pending=case_reset_pending, late_reads=case_late_reads, reset_both=case_reset_both,
+             power_up=case_power_up)
 
 
 def main():

@@ -180,9 +180,11 @@ module hutia_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  int run_limit;
+
   always @(posedge clk)
-    if (cycle > RUN_LIMIT)
-      fail($sformatf("watchdog: run passed %0d cycles", RUN_LIMIT));
+    if (cycle > run_limit)
+      fail($sformatf("watchdog: run passed %0d cycles", run_limit));
 
   // CASE DATA
   logic [43:0]  apb_list [APB_SIZE];     // address, data
@@ -1694,6 +1696,165 @@ module hutia_tb;
     end
   endtask
 
+  // Both resets fall in one instant, and each rises its own number of pclk
+  // cycles later.
+  task automatic both_resets(input int core_length, input int apb_length);
+    @(posedge pclk);
+    #APB_SKEW;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (core_length) @(posedge pclk);
+        #APB_SKEW;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (apb_length) @(posedge pclk);
+        #APB_SKEW;
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    @(posedge pclk);
+    #APB_SKEW;
+    rst_n = 1'b0;
+    repeat (length) @(posedge pclk);
+    #APB_SKEW;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_no_beats();
+    expect_index = 0;
+    expect_end = 0;
+    beat_count = 0;
+    ar_count = 0;
+    first_ar_cycle = -1;
+  endtask
+
+  // No read, no beat and a clear STATUS for this long. Reads start once the
+  // status crossing has run after the resets.
+  task automatic expect_dropped(input int reads, input int quiet, input string what);
+    logic [31:0] status;
+    int start;
+    bit flagged;
+    flagged = 1'b0;
+    repeat (30) @(posedge pclk);
+    start = cycle;
+    while (cycle - start < quiet) begin
+      apb_read(STATUS, status);
+      if ((status & 32'hFFFF_0005) !== 32'h0 && !flagged) begin
+        fail($sformatf("%s: STATUS 0x%08h, PENDING 0, BUSY 0 and FRAME_COUNT 0 expected", what, status));
+        flagged = 1'b1;
+      end
+    end
+    if (ar_total != reads || beat_count != 0)
+      fail($sformatf("%s: %0d reads and %0d beats after the resets", what, ar_total - reads, beat_count));
+    apb_read(STATUS, status);
+    $display("%s: STATUS 0x%08h, %0d reads and %0d beats", what, status, ar_total - reads, beat_count);
+  endtask
+
+  // A START held by STOP meets both resets at once and must be dropped. The
+  // last two tries put the resets at least 12 pclk cycles apart, so each acts
+  // alone.
+  task automatic run_reset_both();
+    string names [8] = '{"a", "b", "c", "d", "e", "f", "g", "h"};
+    int core_lengths [6] = '{2, 3, 4, 6, 2, 8};
+    int apb_lengths [6] = '{2, 3, 4, 6, 8, 2};
+    logic [31:0] status;
+    int frame_count;
+    int reads;
+    int edge_count;
+    bit taken;
+    string what;
+    for (int t = 0; t < 8; t++) begin
+      wait_cycles($urandom_range(300, 100));
+      what = $sformatf("try %0d (%s)", t, names[t]);
+      expect_no_beats();
+      write_config(t + 1);
+      load_config();
+      apb_write(CTRL, STOP);
+      repeat (20) @(posedge pclk);
+
+      // START behind STOP
+      write_config(0);
+      slave_take_config();
+      error_count = 0;
+      apb_write(CTRL, START | STOP);
+      apb_read(STATUS, status);
+      if (!status[0])
+        fail($sformatf("%s: START behind STOP does not read PENDING", what));
+      wait_cycles($urandom_range(300, 100));
+
+      frame_count = 1;
+      reads = ar_total;
+      if (t < 6) begin
+        both_resets(core_lengths[t], apb_lengths[t]);
+        expect_dropped(reads, 3000, what);
+      end else if (t == 6) begin
+        // presetn lets the START run, and rst_n drops its frame at its first
+        // read, at least 12 pclk cycles after presetn rose
+        expect_frames(0, 0);
+        apb_reset_pulse(3);
+        edge_count = pclk_edges;
+        taken = 1'b0;
+        while (ar_total == reads || pclk_edges - edge_count < 12) begin
+          apb_read(STATUS, status);
+          taken = taken || !status[0];
+          if (pclk_edges - edge_count > 200) begin
+            fail($sformatf("%s: no read after presetn let the START run", what));
+            break;
+          end
+        end
+        $display("%s: first read %0d pclk cycles after presetn rose", what, pclk_edges - edge_count);
+        core_reset_pulse(4);
+        if (taken) begin
+          expect_no_beats();
+          expect_dropped(ar_total, 3000, what);
+        end else begin
+          $display("%s: the acknowledge had not crossed before rst_n, so the START runs again", what);
+          expect_frames(0, 0);
+          wait_all(10000);
+          check_frame(0, 1);
+          frame_count = 2;
+        end
+      end else begin
+        // rst_n keeps the request, and presetn lets it run
+        expect_frames(0, 0);
+        core_reset_pulse(4);
+        repeat (12) @(posedge pclk);
+        wait_cycles(300);
+        if (ar_total != reads || beat_count != 0)
+          fail($sformatf("%s: the START ran before STOP fell", what));
+        apb_reset_pulse(3);
+        wait_all(10000);
+        check_frame(0, 1);
+        frame_count = 2;
+      end
+
+      // the engine still runs a normal frame
+      wait_cycles(100);
+      run_frame(t + 1, frame_count, 20000);
+    end
+  endtask
+
+  // Every flop starts at a random value, and nothing may start before a START.
+  task automatic run_power_up();
+    logic [31:0] status;
+    int limit;
+    limit = int'($urandom_range(1000, 300));
+    while (now_ns() < longint'(limit)) begin
+      apb_read(STATUS, status);
+      if ((status & 32'hFFFF_0005) !== 32'h0)
+        fail($sformatf("STATUS 0x%08h at %0d ns after power-up with no START written", status, now_ns()));
+    end
+    if (ar_total != 0 || beat_count != 0)
+      fail($sformatf("%0d reads and %0d beats after power-up with no START written", ar_total, beat_count));
+    run_frame(0, 1, 20000);
+  endtask
+
   // SEQUENCE
   initial begin
     rst_n = 1'b0;
@@ -1716,6 +1877,7 @@ module hutia_tb;
     m_axi_rlast = 1'b0;
     m_axi_rvalid = 1'b0;
     m_axis_tready = 1'b0;
+    run_limit = RUN_LIMIT;
     gyro_head = 0;
     gyro_tail = 0;
     gyro_count_down = 0;
@@ -1768,11 +1930,18 @@ module hutia_tb;
     load_case();
 
     // power-on reset, released apart from any edge
-    #30.3;
-    presetn = 1'b1;
-    #7.1;
-    rst_n = 1'b1;
-    wait_cycles(10);
+    if (test == "power_up") begin
+      #18.0;
+      presetn = 1'b1;
+      #0.4;
+      rst_n = 1'b1;
+    end else begin
+      #30.3;
+      presetn = 1'b1;
+      #7.1;
+      rst_n = 1'b1;
+      wait_cycles(10);
+    end
 
     case (test)
       "idle": run_idle();
@@ -1805,6 +1974,11 @@ module hutia_tb;
       "stop_again": run_stop_again();
       "reset_pending": run_reset_pending();
       "late_reads": run_late_reads();
+      "reset_both": begin
+        run_limit = 4 * RUN_LIMIT;
+        run_reset_both();
+      end
+      "power_up": run_power_up();
       default: fail({"unknown test ", test});
     endcase
 
