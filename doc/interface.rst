@@ -355,7 +355,7 @@ Resets
      - keeps running. A START or LOAD whose write has completed is carried out with its held copy, which ``presetn`` does not clear, even if ``presetn`` follows at once. STOP falls to 0 with the APB reset, so a stopped core resumes.
      - every register returns to its reset value. No transfer is accepted while the synchronized reset is asserted (``apb_pready`` is 0). The first transfer in the cycle after release completes normally and sees reset values, except that ``PENDING`` reads 1 until the core has acknowledged a request it had already taken.
 
-``presetn`` must stay low for at least two ``pclk`` cycles. With both resets asserted together, as at power-up, a pending request is dropped.
+``presetn`` must stay low for at least two ``pclk`` cycles, and both clocks must run while a reset is asserted. When both resets are low together for at least two ``pclk`` cycles, as at power-up, a pending request is dropped: no frame starts and no read is issued until software writes a new START. A reset that begins at least four ``pclk`` cycles after the other has ended acts as that reset alone, as the table above says. For resets closer than that, a pending request is either dropped or carried out.
 
 The AXI4 read port and the AXI4-Stream port share ``rst_n`` with their peers, as the AMBA AXI protocol requires for the two ends of an interface, so a core reset also resets the interconnect's read port and the encoder's sink. Software that cannot reset those stops the engine first, as Frame control says. The gyro sender holds its sample while ``gyro_ready`` is 0.
 

@@ -267,7 +267,7 @@ Clocks, resets and modes
 
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is 1 and ``test_mode`` is 1.
 - ``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-stage reset synchronizer in their own domain. ``test_mode`` bypasses both synchronizers. Every other flop has a synchronous reset or none, so all of them can become scan flops.
-- Configuration crosses to ``clk`` as held data qualified by a synchronized request and acknowledge. The held copy is loaded when the request rises and is not cleared by ``presetn``. Status crosses back the same way. The stop bit has its own synchronizer and acts at any time. Each crossing is bounded by ``set_max_delay`` of one core period.
+- Configuration crosses to ``clk`` as held data qualified by a synchronized request and acknowledge. The held copy is loaded when the request rises and is not cleared by ``presetn``. A pending request is cleared when the APB reset meets the core in reset, and after a core reset the core claims a request only once the APB side has answered, outside its own reset, that it sees the core out of reset. Status crosses back the same way. The stop bit has its own synchronizer and acts at any time. Each crossing is bounded by ``set_max_delay`` of one core period.
 - Every register bank with an enable sits behind an ICG (through ``hutia_clock_gate``) whose test enable is ``scan_en``. Every clock gate in front of a register with a reset value is enabled while its domain's reset is asserted, because a synchronous reset acts only on a clock edge.
 - Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one clock domain. The four reset-synchronizer flops are the only non-scan flops.
 

@@ -43,8 +43,8 @@ reason = "registered copies of frame_start and of the core's stop level, which s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.request", "regs.request_ack", "regs.request_busy", "regs.stop_bit", "regs.status_request", "regs.status_ack", "regs.request_open"]
-reason = "four-phase request and acknowledge of the configuration and status crossings, the stop level, and the core's out-of-reset level that lets a request survive an APB reset, each through hutia_sync"
+from = ["regs.request", "regs.request_ack", "regs.request_busy", "regs.stop_bit", "regs.status_request", "regs.status_ack", "regs.request_open", "regs.request_open_ack"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, the stop level, the core's out-of-reset level that lets a request survive an APB reset, and its answer from the APB side, each through hutia_sync"
 
 [[crossing]]
 scheme = "qualified"
