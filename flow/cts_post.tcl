@@ -78,6 +78,12 @@ estimate_parasitics -placement
 source $::env(HUTIA_FLOW)/clock_trim.tcl
 hutia_trim_delay_chains clk slow 6
 
+# USEFUL SKEW
+# Up to three rounds over the 20 worst leaf nets. A buffer is kept only while
+# hold at its registers' data pins stays above -20 ps (useful_skew.tcl).
+source $::env(HUTIA_FLOW)/useful_skew.tcl
+hutia_useful_skew 3 20 20
+
 # HOLD CELLS
 # The platform's '*xp*' pattern bars the HB delay cells. Freed for this
 # repair, they give more delay per cell than buffers: final-1 inserted 10,964
