@@ -70,7 +70,7 @@ Resets
 
 - ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the chip need not synchronize the release. ``test_mode`` bypasses both synchronizers.
 - ``presetn`` must stay low for at least two ``pclk`` cycles.
-- Either reset may be asserted alone. What each does to the other domain, and what an access in the first cycle after it sees, is specified in *hutia-eis interface specification*, Resets. The testbench covers each reset alone in mid-traffic (``test=core_reset``, ``test=apb_reset``), and a request pending across ``presetn`` with ``rst_n`` after it (``reset_pending`` of ``make bench-extra``).
+- Either reset may be asserted alone. What each does to the other domain, and what an access in the first cycle after it sees, is specified in *hutia-eis interface specification*, Resets. The testbench covers each reset alone in mid-traffic (``test=core_reset``, ``test=apb_reset``), a request pending across ``presetn`` with ``rst_n`` after it (``reset_pending`` of ``make bench-extra``), both resets together with a request pending (``reset_both``), and power-up with every flop at a random value (``power_up``).
 - The AXI4 read port and the AXI4-Stream port share ``rst_n`` with the interconnect's read port and the encoder's sink, as the AMBA rule for the two ends of an interface requires. Where the chip cannot reset those with the block, a core reset alone must follow the stop procedure below, or beats owed on the read port land in the next frame.
 
 Stop and idle

@@ -303,6 +303,8 @@ In the layout, before the clock tree, a gate with more than 128 sinks is split i
 
 The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has. In run ``rel-1`` the trim took out 25 buffers, and every port register of ``clk`` was within 27.7 ps of the mean at SS.
 
+The trimmed tree still spreads the registers of ``clk`` over about 250 ps at SS, and a setup path captured early in that spread and launched late cannot be repaired in logic (run ``rel-3``: ``cache.fetch.product_low`` clocked 146 ps before its source, -94.74 ps after the tree). After the trim, the leaf net of each capture register of a failing setup path therefore gets a buffer in front of its registers, port registers aside. A buffer is kept only if setup WNS does not get worse, TNS improves, and hold at those registers' data pins stays above -20 ps. Up to three rounds take the 20 worst leaf nets each. In run ``rel-4`` this kept 46 buffers, and the tree stage ended at -21.81 ps.
+
 Power
 -----
 

@@ -72,7 +72,7 @@ A clean-checkout run took 17.4 minutes at commit 6733846 and 11.7 minutes at com
 
 At commit d3dfa60 a clean-checkout run took 22.3 minutes at the lowest priority beside the detailed routing of run `p1` on 12 threads, at 9b2eb56 11 minutes with the machine otherwise idle, and at aebb501 14.4 minutes beside a sign-off run at `-j 6`. Synthesis is the same in each, and the difference is the load. The early run alone takes 2.6 to 2.9 minutes, mostly the shift mode's constraint audit at SS.
 
-Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, Liberty and SPEF for each corner, one corner a session, and the SDC of each mode), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). `make bench-extra` runs the top-level testbench's runs beyond the twelve that sign-off runs (its limit): `dt_signed`, `wide_span` (built with `LANES` = 3), `stop_again`, `reset_pending` and `late_reads`, each passing on the same rule as sign-off's bench; `BENCH_RTL_DIR` points it at another copy of the RTL. Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` holds a hold ECO with buffers and a route of only the changed nets, which is switched off: the router finds about 2,800 spacing violations on any routed database that it reads back, with or without an edit (*Release run rel-1*), so the stage writes the routed database unchanged. `flow/eco.tcl` then swaps cells of the violating paths to twins of another Vt with the same outline: for setup, data path cells and flops to SLVT, launch clock buffers to SLVT and capture clock buffers to RVT, and for hold the reverse. It stops if any cell outline or wire changed. Release 1.0 had no ECO patch or metal change of its own beyond this stage: its version of `flow/eco.tcl`, which swapped only data path cells, runs at commit a94663f, and the present one extends it.
+Other targets: `make model` (the cache protocol models, outside CI), `make flow` (the physical flow to the final database and GDS), `make views` (abstract, netlist, Liberty and SPEF for each corner, one corner a session, and the SDC of each mode), `make signoff` (the level from a clean checkout: `make flow`, `make views`, `signoff run signoff/hutia_eis.toml --record` in both modes, then `make own-signoff`), `make own-checks` and `make own-checks-fail` (the project's own checks below and their bad inputs). `make bench-extra` runs the top-level testbench's runs beyond the twelve that sign-off runs (its limit): `dt_signed`, `wide_span` (built with `LANES` = 3), `stop_again`, `reset_pending`, `late_reads`, `reset_both` (at `LANES` 2 and 3) and `power_up`, each passing on the same rule as sign-off's bench. `power_up` runs once for each of the seeds 1 to 260 on both `LANES` values, with every flop at a random starting value. `BENCH_RTL_DIR` points it at another copy of the RTL. Each stage of `make flow` reruns when the content of its inputs changes, comment lines aside. Detailed routing runs the router's schedule pass by pass, every row until no violation is left; `ROUTE_ROWS="0 1 3"` on make's command line runs only the rows listed, and the list enters the route stage's key. A timing ECO stage then works on the routed database, with parasitics extracted in a session of their own. `flow/eco_hold.tcl` holds a hold ECO with buffers and a route of only the changed nets, which is switched off: the router finds about 2,800 spacing violations on any routed database that it reads back, with or without an edit (*Release run rel-1*), so the stage writes the routed database unchanged. `flow/eco.tcl` then swaps cells of the violating paths to twins of another Vt with the same outline: for setup, data path cells and flops to SLVT, launch clock buffers to SLVT and capture clock buffers to RVT, and for hold the reverse. It stops if any cell outline or wire changed. Release 1.0 had no ECO patch or metal change of its own beyond this stage: its version of `flow/eco.tcl`, which swapped only data path cells, runs at commit a94663f, and the present one extends it.
 
 `make signoff` ran in one go from an empty build folder for run `rel-1` (*Release run rel-1*), on a clean clone of 506c5ad at 12 threads. Run `rel-2` ran its stages as separate make commands on one build folder (*Run rel-2*). Every stage repeats exactly only at the thread count it ran at. `make liberty-arcs` compares a few arcs of each Liberty view with the final database.
 
