@@ -138,7 +138,9 @@ proc path_cells {side} {
     set in_clock 0
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
+      # The clock port at the root of a propagated launch clock gives the
+      # cells on its net, not a cell of its own
+      if {[llength $cell] != 1} {
         continue
       }
       set inst [sta::sta_to_db_inst $cell]
