@@ -3,7 +3,7 @@ hutia-eis integration notes
 
 hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-Unless a line names another run, figures are from run ``rel-2``, whose views are in ``views/``. Release 1.0 is run ``rel-1``.
+The views in ``views/`` are run ``rel-4``'s, which is not signed off: its port registers of the gyro ingress are clocked 86.4 ps after the mean at SS, against the 50 ps below (*Run rel-4*). Unless a line names another run, the figures below are from run ``rel-2``, the last run that passed sign-off, on the RTL before the mend of the request crossing. Release 1.0 is run ``rel-1``.
 
 Outline and pins
 ----------------
@@ -151,4 +151,4 @@ In run ``rel-2`` the models' input setup and hold arcs and clock pin capacitance
 What is not signed off
 ----------------------
 
-The sign-off command passes on run ``rel-2`` (see the README for its verdict and commit). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.16% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates. The worst hold path at FF (+0.1 ps) is an input port path, from ``m_axi_rdata[118]`` to ``cache.fetch.read_data[118]``, and the worst setup path at SS (+2.1 ps) is inside the pose unit, so the block leaves no margin of its own on these paths.
+The sign-off command passed on run ``rel-2`` and fails on run ``rel-4`` on port skew alone (see the README for both verdicts and commits). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.16% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates. The worst hold path at FF (+0.1 ps) is an input port path, from ``m_axi_rdata[118]`` to ``cache.fetch.read_data[118]``, and the worst setup path at SS (+2.1 ps) is inside the pose unit, so the block leaves no margin of its own on these paths.

@@ -59,3 +59,90 @@ Useful skew
     useful_skew.tcl: 46 buffers kept
 
 The step runs before setup repair, so its first figures are those of the unrepaired tree. Setup repair then ended at -20.40 ps where ``rel-3``'s had ended at -92.17 ps, and the stage at -21.81 ps (TNS -0.089 ns) with hold at -13.33 ps (TNS -0.087 ns). Each trial reads the parasitics of the whole block again, so the step took about 20 minutes of the stage's 45.6.
+
+Route and ECO
+-------------
+
+Global route with its repair ended at -42.34 ps and -0.603 ns with no overflow and 791,496 um of wire (``rel-2``: -44.00 ps, 786,057 um). Detailed routing took 76 minutes over 7 passes (26,413, 2,847, 1,556, 17, 1, 1 and 0 violations). The ECO read -8.34 ps of setup and -1.13 ps of hold on the routed database, where ``rel-2``'s had read -48.68 and -4.09.
+
+The first ECO run stopped in its first setup round::
+
+    Error: eco.tcl, 190 TypeError in method 'sta_to_db_inst', argument 1 of type 'Instance *'
+
+Some violating paths now start at the ``clk`` port at the root of a propagated launch clock, and ``get_cells -of_objects`` gives the two cells on that port's net. The ECO takes only a pin that belongs to exactly one cell now (551f9cf), and the second run, on the same routed database::
+
+    eco.tcl: setup round 1, 167 data, 34 launch and 44 capture clock cells, 22 swapped
+    eco.tcl: hold round 1, 46 data, 44 launch and 60 capture clock cells, 7 swapped
+    eco.tcl: 22 swaps for setup, 7 for hold
+
+took the flow's figures to +2.06 ps of setup at SS and +3.10 ps of hold at FF.
+
+Stages
+------
+
+Setup at SS and hold at FF from the flow's own report. Times are wall clock at 12 threads. Synthesis, floorplan and placement are ``rel-3``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - ``rel-3``
+     - ``rel-4``
+   * - synthesis and scan swap
+     - 3.3 min
+     - 93,708 cells, 18,042 um2
+     - same
+   * - floorplan and placement
+     - 15.6 min
+     - 56.23% of the frozen core (listed miss)
+     - same
+   * - clock tree, trim, useful skew and repair
+     - 23.1 min (``rel-3``), 45.6 min (``rel-4``)
+     - -94.74 ps, -1.087 ns; hold +4.97 ps
+     - 46 skew buffers; -21.81 ps, -0.089 ns; hold -13.33 ps
+   * - global route and repair
+     - 16.0 min
+     - -109.6 ps after repair, stopped
+     - -42.34 ps, -0.603 ns; 0 overflow, 791,496 um
+   * - detailed route
+     - 76 min
+     -
+     - 0 violations after 7 passes
+   * - ECO
+     - 16 min (second run)
+     -
+     - before -8.34 ps, hold -1.13 ps; after +2.06 ps, hold +3.10 ps (29 swaps)
+   * - final database, report and GDS
+     - 11 min
+     -
+     - +2.06 ps; 21,413 um2 (61%)
+   * - views
+     - 4 min
+     -
+     - LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode
+
+Sign-off
+--------
+
+Sign-off and ``make own-signoff`` ran side by side in the project's checkout on ``rel-4``'s build folder, with its views in ``views/`` (159bce0). The command read, in 39 minutes::
+
+    PASS  slack        42 of 42 items passed, 519 s
+    FAIL  clocks       13 of 16 items passed, 1597 s
+            fail port_skew/func/SS/clk: 0.086392 ns (at most 0.05), pose.sample_ts[5]$_DFFE_PP_/CLK at 0.594, mean 0.5076; 65 of 353 port registers over
+            fail port_skew/func/TT/clk: 0.065967 ns (at most 0.05), pose.sample_ts[5]$_DFFE_PP_/CLK at 0.4417, mean 0.3758; 65 of 353 port registers over
+            fail port_skew/func/FF/clk: 0.054506 ns (at most 0.05), pose.sample_ts[5]$_DFFE_PP_/CLK at 0.3569, mean 0.3024; 65 of 353 port registers over
+    SIGNOFF FAIL hutia_eis (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+Setup (+2.06 ps) and hold (+3.10 ps) pass in both modes at every corner, and DRC, LVS, routing, IR drop, equiv, rtl, gatesim, crossings, bench, coverage and mutants (the six survivors of ``rel-2``) pass. The own checks pass: the four-state runs, the shift through all 16 chains, the SLVT share (7.10%, 7,563 of 106,555 cells, no RVT cell kept) and the power ratios::
+
+    4K120 duty 1244.2/1895 = 0.657, 4K120 load 16.874 mW
+    idle / 4K120         12.0%     15%  ok
+    1080p60 / 4K120      22.4%     30%  ok
+
+The 65 late port registers are the gyro ingress bank behind ``pose.ingress_gate``. Its clock passes 14 single-fanout delay buffers (``delaybuf_191`` to ``delaybuf_204``) above that gate, which the chain trim leaves alone because they lie above a clock gate, and the useful skew step did not touch it (its port registers are excluded, and no skew buffer lies on that branch). The three items stand in ``signoff/pending``. Swapping the buffers that serve only this branch to SLVT, as the ECO does for timing, would take the bank earlier without a wire change; that was not tried.
+
+Not checked
+-----------
+
+The run was not one ``make signoff`` from an empty folder: ``rel-3`` ran from an empty build folder to global route, ``rel-4`` from the tree stage on the same folder, its ECO twice, and views, sign-off and the own checks in the project's checkout on that folder. ``make ci`` on a clean clone of 159bce0 with an empty HOME passed in 22.1 minutes beside sign-off. The margins are thin again (+2.06 ps setup, +3.10 ps hold). ``liberty-arcs`` was not run on ``rel-4``'s views. The four-cycle bound for resets apart is argued from the synchronizer depths, and ``reset_both`` checks resets 12 and about 36 ``pclk`` cycles apart only. The two-cycle bound for an overlap holds when the out-of-reset synchronizer resolves on its first edge. A late resolution, at an overlap of exactly two cycles at the worst phase, can miss the clear by one edge. Simulation has no metastability, so this is argued, not run.
