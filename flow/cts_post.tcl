@@ -72,11 +72,14 @@ source $::env(HUTIA_SDC)
 estimate_parasitics -placement
 
 # DELAY CHAINS
-# Trimmed to the mean arrival at SS (clock_trim.tcl), at most six rounds.
+# Trimmed to the mean arrival at SS (clock_trim.tcl), at most six rounds, and
+# above any port register of clk later than 25 ps after the mean, half the
+# port skew limit, since repair, routing and extraction move the tree after
+# this point.
 # The port budgets keep the reference register chosen above, which moves
 # with the mean; the next stage reads the SDC again.
 source $::env(HUTIA_FLOW)/clock_trim.tcl
-hutia_trim_delay_chains clk slow 6
+hutia_trim_delay_chains clk slow 6 25
 
 # USEFUL SKEW
 # Up to three rounds over the 20 worst leaf nets. A buffer is kept only while

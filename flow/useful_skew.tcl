@@ -9,41 +9,10 @@
 # improves, and the hold slack at those registers' data pins stays above
 # the given floor (or its value before), which hold repair can still meet
 # with a few delay cells. Port registers are left alone, since
-# their skew to the mean is a target of its own. Scan ports reach every
-# flop, so they do not count.
+# their skew to the mean is a target of its own (hutia_port_registers in
+# clock_trim.tcl, sourced first).
 #
 # Sourced by cts_post.tcl after the chain trim, ahead of timing repair.
-
-proc hutia_port_registers {} {
-  set names [dict create]
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp {^scan_} [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set from_inputs [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach path_end $from_inputs {
-    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-    if {$cell ne ""} {
-      dict set names [get_full_name $cell] 1
-    }
-  }
-  set to_outputs [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
-  foreach path_end $to_outputs {
-    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
-    if {$cell ne ""} {
-      dict set names [get_full_name $cell] 1
-    }
-  }
-  return $names
-}
 
 # Leaf nets of the capture registers of failing setup paths, worst first, with the
 # register clock pins on each, found before any change since a change
