@@ -87,11 +87,16 @@ proc try_swap {inst vt side} {
   return 0
 }
 
-# Buffers that clock a register, from its clock pin back to the root, through
-# clock gates
+# Buffers that clock a register or an SRAM, from its clock pin (CLK, or the
+# SRAM's clk) back to the root, through clock gates. In run rel-5 the one hold
+# miss left after the ECO (-3.86 ps at FF) ended at an SRAM's address pin,
+# whose 14 capture clock buffers were not found while only CLK was looked for.
 proc clock_buffers {inst} {
   set buffers {}
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
