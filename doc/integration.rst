@@ -3,7 +3,7 @@ hutia-eis integration notes
 
 hutia-eis is one flat hard block with eight SRAMs inside. The chip connects two clocks, two resets, the gyro port from the sensor hub, the APB4 slave, the AXI4 read master, the AXI4-Stream master to the video encoder, the scan ports and one supply pair. The ports and their protocols are specified in *hutia-eis interface specification*. These notes give what the chip team needs on top of that to place, connect, time and test the block.
 
-The views in ``views/`` are run ``rel-4``'s, which is not signed off: its port registers of the gyro ingress are clocked 86.4 ps after the mean at SS, against the 50 ps below (*Run rel-4*). Unless a line names another run, the figures below are from run ``rel-2``, the last run that passed sign-off, on the RTL before the mend of the request crossing. Release 1.0 is run ``rel-1``.
+The views in ``views/`` and the figures below are from run ``rel-5``, which passed sign-off (*Run rel-5*). Release 1.0 is run ``rel-1``.
 
 Outline and pins
 ----------------
@@ -31,8 +31,8 @@ Clocks
      - APB registers, asynchronous to ``clk``
 
 - Every crossing between the two clocks is inside the block and bounded by ``set_max_delay`` of 1 ns in the block's constraints. The chip needs no synchronizer of its own.
-- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``rel-2`` the mean arrival at the registers of ``clk`` was 0.505 ns after the port at SS, 0.376 ns at TT and 0.305 ns at FF, and at the registers of ``pclk`` 0.212 ns at SS.
-- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``rel-2`` every port register of ``clk`` was within 46.8 ps of the mean at SS, 33.9 ps at TT and 31.3 ps at FF, and every port register of ``pclk`` within 9 ps.
+- Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``clk`` to the port at the time that puts that mean where the chip's own registers are clocked. In run ``rel-5`` the mean arrival at the registers of ``clk`` was 0.509 ns after the port at SS, 0.377 ns at TT and 0.303 ns at FF, and at the registers of ``pclk`` 0.207 ns at SS.
+- Every register on a port path must be clocked within 50 ps of the mean (the specification's 5% of the period). In run ``rel-5`` every port register of ``clk`` was within 43.2 ps of the mean at SS, 29.0 ps at TT and 21.6 ps at FF (the earliest, ``cache.fetch.read_data``, set the figure), and every port register of ``pclk`` within 43 ps of its own mean against its limit of 250 ps.
 
 Port budgets
 ------------
@@ -85,12 +85,12 @@ Supplies and IR drop
 
 - One supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS). The block's supply pins are its M9 straps, which the chip grid connects from above.
 - The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps. The SRAMs' M4 supply pins are reached by a macro grid.
-- Static IR drop was 1.18% (8.28 mV) on VDD and 1.37% (9.58 mV) on VSS in run ``rel-2``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
+- Static IR drop was 1.18% (8.26 mV) on VDD and 1.18% (8.28 mV) on VSS in run ``rel-5``, against the specification's 2% per rail, with 4 mW for each SRAM and the cells' power of the 4K120 workload. It was computed by sign-off with the supply fed at every M9 strap. A chip whose bumps feed fewer points sees more drop, and since the drops of the chip grid and the block add, the chip's budget must leave the block its share.
 
 Power
 -----
 
-Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``rel-2``):
+Standard-cell power at TT with the final SPEF, from the netlist's activity in each testbench run (run ``rel-5``):
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +99,13 @@ Standard-cell power at TT with the final SPEF, from the netlist's activity in ea
      - share of the 4K120 load
      - specification
    * - idle (no frame, gyro integrating at 8 kHz)
-     - 12.2%
+     - 12.1%
      - at most 15%
    * - 1080p60 preview
-     - 22.5%
+     - 22.4%
      - at most 30%
    * - 4K120
-     - 16.745 mW (the load itself)
+     - 16.864 mW (the load itself)
      -
 
 SRAM power is not in these figures. The SRAM model has only a typical Liberty view, so any SRAM power figure, and the 4 mW per SRAM used for the IR drop, is an estimate.
@@ -138,7 +138,7 @@ Views
    * - ``hutia_eis.v``
      - netlist of the final database
    * - ``hutia_eis_func.sdc``, ``hutia_eis_shift.sdc``
-     - constraints of each mode as sign-off times them, written at SS from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the final database, with each port budget's reference pin resolved
+     - constraints of each mode as sign-off times them, written at SS from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the final database, with each port budget's reference pin resolved and each of the block's timing derates once
    * - ``hutia_eis_slow.lib``, ``hutia_eis_fast.lib``
      - timing models at SS and FF
    * - ``hutia_eis_slow.spef``, ``hutia_eis_fast.spef``
@@ -146,9 +146,9 @@ Views
 
 Each timing model is written in a session of its own with one corner loaded, because with both loaded the fast model takes the slow clock-to-output times. The models are written without the SDC's port driving cell, which would otherwise count into every arc and make hold at the chip level look better than it is.
 
-In run ``rel-2`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 2.7 ps of it, but the earliest are 18 to 33 ps later at SS and 8 to 17 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs. The SDC of each mode carries the block's own derates and budgets as sign-off timed them.
+In run ``rel-5`` the models' input setup and hold arcs and clock pin capacitances equal the final database's timing without derates at the same corner (``make liberty-arcs``). The latest clock-to-output arcs are within 3.8 ps of it, but the earliest are 17 to 31 ps later at SS and 6 to 15 ps later at FF, so hold at the chip on paths from the block's outputs reads up to that much better against the models than against the block itself. The chip should leave that margin on those paths. The models carry no on-chip variation derate, although they are written with the SDC's derates loaded, so the chip's timing must apply its own to the block's arcs. The SDC of each mode carries the block's own derates and budgets as sign-off timed them.
 
 What is not signed off
 ----------------------
 
-The sign-off command passed on run ``rel-2`` and fails on run ``rel-4`` on port skew alone (see the README for both verdicts and commits). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.16% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates. The worst hold path at FF (+0.1 ps) is an input port path, from ``m_axi_rdata[118]`` to ``cache.fetch.read_data[118]``, and the worst setup path at SS (+2.1 ps) is inside the pose unit, so the block leaves no margin of its own on these paths.
+The sign-off command passed on run ``rel-5`` (see the README for the verdict and its commit). One target of the project's own floorplan check is missed and listed in ``signoff/pending``: the placed utilization is 56.23% of the frozen core against 54% +/- 2. It does not change the outline, pins or timing that the views give. Figures that rest on the SRAMs' typical-only Liberty (SRAM path timing, arcs through the SRAMs, SRAM power) are estimates. The worst hold path at FF (+3.2 ps) ends at an SRAM's write data pin (``cache.gather.fill_word[0].value[6]`` to ``cache.gather.bank[4]``), the worst setup path at SS (+3.0 ps) is inside the cache, and the earliest port register of ``clk`` is 43.2 ps before the mean at SS against 50 ps, so the block leaves little margin of its own on these.

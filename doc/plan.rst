@@ -301,7 +301,7 @@ Each SRAM has a clock gate of its own inside ``hutia_sram``, on ``clk`` and enab
 
 In the layout, before the clock tree, a gate with more than 128 sinks is split into clones near its sinks. A gate clocked by another gate stays under it. Each gate and clone is placed at the centre of its sinks' clock pins, and the gate of each SRAM is upsized to drive the SRAM's 25 fF clock pin. After the tree, a register farther than 25 um from its leaf driver, which the tree builder leaves on sparse nets such as the unit enable registers on the free clock, gets a buffer halfway to it. Each register keeps the same gated clock. Moving every gate to its parent's clock (with an AND of both enables) put all gates at one depth, but left the clock network up to nearly 800 gates toggling every cycle and idle power at 24.5% of the 4K120 load against 15% (run ``final-3``). The tree built without its estimate of each gate's branch (runs up to ``final-6h``) clocked each register later by 100 to 125 ps for each gate above it, which put the port registers on both sides of the mean and failed port skew (*Clock arrival by gate depth*). With the estimate and the port registers of this clocking, the tree-only trials put every port register within about 40 ps of the mean at SS (*Clock tree of the clocking revision*).
 
-The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has. In run ``rel-1`` the trim took out 25 buffers, and every port register of ``clk`` was within 27.7 ps of the mean at SS.
+The tree builder meets its estimate by padding branches with chains of single-fanout buffers, and on the routed tree of run ``p1`` these chains left the free clock's registers and the pose unit's about 70 ps after the mean at SS (the gyro port registers, 69.1 ps, failed port skew). After the tree, each chain that feeds registers only loses one buffer for each buffer delay by which its registers' mean arrival lies after the mean of all registers at SS, in up to six rounds. Under that rule chains above a clock gate keep their buffers, because the gate's clock pin sets the time its enable has. Port registers are the exception, wherever they sit: any chain, above a gate or not, loses buffers (its last one too, where that drives a single pin) until the latest port register of ``clk`` below it, through buffers and gates, is within 25 ps of the mean at SS, half the port skew limit, as long as no port register below it falls more than 25 ps before the mean and every gate enable below it keeps a positive setup slack. Without this rule, run ``rel-4`` left the gyro ingress registers behind ``pose.ingress_gate`` under 14 padding buffers, 86.4 ps after the mean at SS. With it, run ``rel-5`` removed 5 buffers by this rule, and every port register of ``clk`` was within 43.2 ps of the mean at SS.
 
 The trimmed tree still spreads the registers of ``clk`` over about 250 ps at SS, and a setup path captured early in that spread and launched late cannot be repaired in logic (run ``rel-3``: ``cache.fetch.product_low`` clocked 146 ps before its source, -94.74 ps after the tree). After the trim, the leaf net of each capture register of a failing setup path therefore gets a buffer in front of its registers, port registers aside. A buffer is kept only if setup WNS does not get worse, TNS improves, and hold at those registers' data pins stays above -20 ps. Up to three rounds take the 20 worst leaf nets each. In run ``rel-4`` this kept 46 buffers, and the tree stage ended at -21.81 ps.
 

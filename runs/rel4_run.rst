@@ -140,7 +140,7 @@ Setup (+2.06 ps) and hold (+3.10 ps) pass in both modes at every corner, and DRC
     idle / 4K120         12.0%     15%  ok
     1080p60 / 4K120      22.4%     30%  ok
 
-The 65 late port registers are the gyro ingress bank behind ``pose.ingress_gate``. Its clock passes 14 single-fanout delay buffers (``delaybuf_191`` to ``delaybuf_204``) above that gate, which the chain trim leaves alone because they lie above a clock gate, and the useful skew step did not touch it (its port registers are excluded, and no skew buffer lies on that branch). The three items stand in ``signoff/pending``. Swapping the buffers that serve only this branch to SLVT, as the ECO does for timing, would take the bank earlier without a wire change; that was not tried.
+The 65 late port registers are the gyro ingress bank behind ``pose.ingress_gate``. Its clock passes 14 single-fanout delay buffers (``delaybuf_191`` to ``delaybuf_204``) above that gate, which the chain trim leaves alone because they lie above a clock gate, and the useful skew step did not touch it (its port registers are excluded, and no skew buffer lies on that branch). The three items stand in ``signoff/pending``. A swap of those buffers to SLVT, measured afterwards on this database, does not bring the bank within the limit (*Run rel-5*).
 
 Not checked
 -----------

@@ -289,5 +289,14 @@ Each row is one run of the flow at ASAP7 SS (0.63 V, 100 C) with 5% derates and 
      - 0
      - 0 after 7 router passes (76 minutes on 12 threads); sign-off DRC pass
      - 93,708 cells after synthesis; 56.23% at placement; 106,555 cells and 61% on the final database
+   * - ``rel-5``
+     - 6006195, e1c9f9c
+     - sign-off, PASS (flow from the tree stage on a copy of ``rel-4``'s build folder, ECO twice, 12 threads)
+     - -24.72 after the tree, -37.29 after global route, -0.45 after detailed route, +2.99 after the ECO, +2.99 at sign-off
+     - -0.155 tree, 0 after the ECO
+     - -13.33 after the tree, -3.89 after detailed route, +3.19 after the ECO, +3.20 at sign-off
+     - 0
+     - 0 after 7 router passes (88 minutes on 12 threads); sign-off DRC pass
+     - 93,708 cells after synthesis; 56.23% at placement; 106,434 cells and 61% on the final database
 
-Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*. ``r4``, ``p1-abc`` and ``p1`` are in *Pipelined pose unit and sampler*, and ``rel-1`` with the router run on ``p1``'s routed database in *Release run rel-1*, ``rel-2`` with its two ECO runs in *Run rel-2*, and ``rel-3`` and ``rel-4`` in *Run rel-4*.
+Records: ``synth-1`` and ``place-1`` in *Trial netlist*, ``cts-1`` and ``place-2`` in *Clock gates at the root*, ``route-1`` and ``route-2`` in *Repair effort at global route*, the ``cts-try`` runs in *Clock gates in the tree*, ``final-1`` and ``final-2`` in *First pass to GDS*, ``final-3`` and ``cts-v`` in *Spread placement*, ``final-3``'s route, GDS and sign-off run in *Routing pass by pass*, the tree-only power trials and ``cts-nf128`` in *Idle power trials*, ``final-4`` in *Routing pass by pass*, ``final-5`` to global route in *Scan ports, clock gates and the rails under the SRAM row*, and its route, ECO and sign-off run in *Stock route and timing ECO*. The rtl check's SRAM clock gates, traced on ``final-6``'s scan netlist, are in *SRAM clock gates and the rtl check*, and the ``cts-t`` and ``cts-ps1`` trials in *Clock arrival by gate depth*, ``final-6``'s rebuild to global routing in *Rebuild and global route margins*, its route and sign-off run and the ``eco-h1`` trial in *Route and sign-off of final-6*, and ``final-6h`` in *Hold ECO and make signoff of final-6h*. The tree-only trials ``tA`` to ``nH`` of the clocking revision, ``cts-r1`` and ``r3`` are in *Clock tree of the clocking revision*, and the rtl check on the new RTL's scan netlist in *SRAM clock gates and the rtl check*. ``r4``, ``p1-abc`` and ``p1`` are in *Pipelined pose unit and sampler*, and ``rel-1`` with the router run on ``p1``'s routed database in *Release run rel-1*, ``rel-2`` with its two ECO runs in *Run rel-2*, ``rel-3`` and ``rel-4`` in *Run rel-4*, and ``rel-5`` in *Run rel-5*.
